@@ -1,0 +1,40 @@
+{
+  "top": "beardfish_dec",
+  "files": [
+    "rtl/dec_icg.sv",
+    "rtl/dec_sram.sv",
+    "rtl/dec_sync.sv",
+    "rtl/dec_rst_sync.sv",
+    "rtl/dec_mac_lane.sv",
+    "rtl/dec_mac_array.sv",
+    "rtl/dec_ingress.sv",
+    "rtl/dec_cic.sv",
+    "rtl/dec_comp.sv",
+    "rtl/dec_ctrn.sv",
+    "rtl/dec_afifo.sv",
+    "rtl/dec_out.sv",
+    "rtl/beardfish_dec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 9.708, "target_ns": 9.708},
+    {"port": "clk_link", "period_ns": 16.0, "target_ns": 16.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_link_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "beardfish_dec_tb",
+    "files": ["tb/dec_model.sv", "tb/beardfish_dec_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/dec_model.sv",
+  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/beardfish_dec_func.sdc"]},
+  "goal": {"figure": "bench_shot_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,552 @@
+Beardfish-DEC specification
+===========================
+
+Beardfish-DEC is the decimation and corner-turn engine of a distributed acoustic sensing interrogator.
+It takes the phase demodulator's stream of unwrapped phase samples, one fiber position per core cycle, filters and decimates it in space and in slow time, turns the result into per-channel bursts and hands them to the host-link packetizer on the link clock.
+It is one flat block, ``beardfish_dec``, implemented on IHP SG13G2 at 103 MHz with nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and a restricted cell list.
+The ports, configuration packets and status flags are specified in the interface description (doc/interface.rst covers what you see at the pins).
+This document gives the arithmetic, the schedule, the memories, the clocks and resets, and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - cells (estimate)
+   * - dec_ingress
+     - skid buffer with a registered ``s_axis_tready``, TDEST split, shot framing, broadcast register and coefficient ring, configuration staging and shadows, status flags
+     - 4,000
+   * - dec_mac_array, N_LANES x dec_mac_lane
+     - lane sequencer, 16 x 16 multipliers and 40-bit accumulators, result collection, FIR scaling
+     - 20,000
+   * - dec_cic, dec_comp
+     - CIC read-modify-write, compensator history, job issue and output scaling
+     - 3,500
+   * - dec_ctrn, dec_out, dec_afifo
+     - corner-turn, burst framing, asynchronous FIFO and link-side master
+     - 3,500
+   * - dec_sram, dec_icg, dec_sync, dec_rst_sync
+     - wrappers of the SRAM, the clock gate and the synchronizers
+     -
+
+Signal processing
+-----------------
+
+Every shot delivers P fiber positions x[0] to x[P-1], signed 16-bit, with P a multiple of 4 between 256 and 4,096.
+A shot produces C = P/4 channels.
+Three filters follow each other.
+
+Spatial FIR
+~~~~~~~~~~~
+
+A 32-tap polyphase FIR decimates each shot by 4 in space.
+It is causal, so the shot's last channel completes on the shot's last sample:
+
+.. math::
+
+   y[j] = \sum_{k=0}^{31} h[k] \, x[4j+3-k], \qquad j = 0 \ldots C-1,
+
+with x[n] = 0 for n < 0.
+The coefficients h[k] are signed 16-bit.
+The sum is kept at full precision (37 bits, held in a 40-bit accumulator) and then scaled:
+
+.. math::
+
+   y_{16}[j] = \mathrm{sat}_{16}\left(\left\lfloor \frac{y[j] + r}{2^{s_f}} \right\rfloor\right), \qquad r = 2^{s_f-1} \text{ if } s_f > 0 \text{, else } 0,
+
+where s_f is the FIR shift (0 to 31) and sat16 clamps to -32,768 and 32,767.
+This is round-half-up on the discarded bits.
+
+CIC in slow time
+~~~~~~~~~~~~~~~~
+
+Each channel j then passes a three-stage CIC filter with R = 4 and M = 1 across shots.
+The integrators run on every shot.
+The combs run on every fourth shot, the comb shot, which also produces the channel's output w.
+The full-precision width is 16 + 3 log2(4) = 22 bits.
+The state of a channel is pruned by Hogenauer's rule so that the three integrators and the three comb delays fit exactly 128 bits:
+
+.. list-table:: CIC register widths
+   :header-rows: 1
+
+   * - register
+     - bits
+     - LSB weight
+     - discarded LSBs
+     - Hogenauer limit
+   * - integrator I1
+     - 22
+     - 1
+     - 0
+     - 0
+   * - integrator I2
+     - 22
+     - 1
+     - 0
+     - 1
+   * - integrator I3
+     - 21
+     - 2
+     - 1
+     - 2
+   * - comb delay D1
+     - 21
+     - 2
+     - 1
+     - 2
+   * - comb delay D2
+     - 21
+     - 2
+     - 1
+     - 3
+   * - comb delay D3
+     - 21
+     - 2
+     - 1
+     - 4
+
+The limits were computed with Hogenauer's formula for a 16-bit output (the discarded variance of each stage no more than that of the output rounding, N = 3).
+They would allow 12 bits to be discarded, and the design discards 4, which fills exactly 128 bits.
+The only truncation is the LSB of I2' on its way into I3, because every later register works at an LSB weight of 2.
+Its noise gain to the output is 24, so the pruning error has a standard deviation of 2.4 full-precision LSBs.
+Its mean cancels in the combs (one integrator against three differences).
+Both are far below one LSB of w at the CIC shift of 5 that gives unity DC gain.
+
+All arithmetic wraps in two's complement at the register width.
+With y the channel's scaled FIR output of the shot, the updates are (all operands signed):
+
+.. code-block:: text
+
+   I1' = (I1 + y)           mod 2^22
+   I2' = (I2 + I1')         mod 2^22
+   I3' = (I3 + (I2' >>> 1)) mod 2^21
+   on a comb shot only:
+     c1  = (I3' - D1) mod 2^21      D1' = I3'
+     c2  = (c1  - D2) mod 2^21      D2' = c1
+     v   = (c2  - D3) mod 2^21      D3' = c2
+
+v is the CIC output with an LSB weight of 2, so its DC gain is 32.
+It is scaled to the compensator's input width by the CIC shift s_c (0 to 15), with the rounding and saturation of the FIR:
+
+.. math::
+
+   w = \mathrm{sat}_{16}\left(\left\lfloor \frac{v + r}{2^{s_c}} \right\rfloor\right).
+
+Droop compensator
+~~~~~~~~~~~~~~~~~
+
+A 12-tap FIR with signed 16-bit taps g[k] compensates the CIC droop and decimates by 2.
+With w[q] the q-th CIC output of a channel:
+
+.. math::
+
+   z[m] = \mathrm{sat}_{16}\left(\left\lfloor \frac{\sum_{k=0}^{11} g[k] \, w[2m+1-k] + r}{2^{s_g}} \right\rfloor\right),
+
+where s_g is the compensator shift (0 to 31) and w[q] = 0 for q < 0.
+The full sum needs 36 bits and is held in a 40-bit accumulator.
+
+Shot sequence and phases
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sequence starts at reset and again at each change of P.
+Within a sequence, shots are numbered s = 0, 1, 2 and so on.
+
+.. list-table:: Phases within a sequence
+   :header-rows: 1
+
+   * - event
+     - shots
+     - index
+   * - integrator update
+     - every shot
+     - s
+   * - comb shot, CIC output w[q]
+     - s mod 4 = 3
+     - q = (s - 3)/4
+   * - compensator output z[m]
+     - comb shots with q odd (s mod 8 = 7)
+     - m = (q - 1)/2
+   * - corner-turn row
+     - every compensator output
+     - row r = m mod 16, frame f = m div 16
+
+At s = 0 the integrators read as zero, and at s = 3 the comb delays read as zero, so the first shot of a sequence writes CIC state without reading it.
+History slots that the sequence has not written read as zero.
+
+The shot count is a 16-bit counter of shots started since the core reset, the first being 0.
+It is not restarted by a change of P.
+The header of every burst of frame f carries the shot count of the comb shot that produced row 0 of that frame, which is the last input shot contributing to the burst's first sample (sequence shot s = 128 f + 7).
+
+Lane schedule
+-------------
+
+The multiply-accumulate array has N_LANES lanes (9 to 12, 10 by default).
+Each lane is a signed 16 x 16 multiplier in two pipeline stages and a 40-bit accumulator.
+Lanes 0 to 7 run the spatial FIR, and lanes 8 to N_LANES-1 run the compensator.
+
+Spatial FIR in broadcast form
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every accepted sample x[n] is placed in one broadcast register that feeds lanes 0 to 7.
+Lane l holds channel j (with j mod 8 = l) for the 32 samples n = 4j-28 to 4j+3 and multiplies x[n] by h[4j+3-n].
+The coefficients circulate in a 32-entry ring that rotates by one position per accepted sample.
+Entry p of the ring holds h[(p - n) mod 32] while x[n] is broadcast, so lane l reads the fixed entry p = 4l + 3 and needs no coefficient multiplexer.
+The ring is loaded from the shadow taps (h[p] into entry p) with the shot's first sample.
+A lane starts a new accumulation on the shot's first sample and on the sample after each of its channels completes.
+Lane l completes a channel on every sample with n mod 32 = 4l + 3, which is one channel every 4 samples over the array, and the shot's last channel completes on the shot's last sample.
+Accumulations of channels j >= C are abandoned at the next shot start.
+
+Only operand issue and the channel and tap counters wait for an accepted sample.
+Products, accumulations, the hand-off to the CIC and the CIC pipeline carry valid bits and drain on their own, with their clock gates open for them.
+A shot therefore completes whatever follows it on the stream: idle cycles, another shot or nothing.
+
+A shot with fewer than P positions (a start flag arrives early) is completed with zero samples, one per cycle, before the new shot's first sample is accepted, and sets the short-shot flag.
+Positions beyond P are dropped and set the long-shot flag.
+Samples before the first start flag after a reset are dropped without a flag.
+
+Compensator jobs
+~~~~~~~~~~~~~~~~
+
+A job is one channel's output z[m].
+It reads the channel's 12 history samples in one cycle, copies them into its lane's operand register and then makes 12 multiply-accumulates on that lane, one a cycle.
+Jobs are issued in channel order, trailing the comb writes of the shot that triggers the pass (a pass is the C jobs of one z[m]).
+A job is issued to any compensator lane whose operand register is free.
+Because the history is copied, the next comb write to that channel waits only for the job's history read, never for its multiplies.
+A lane keeps its result in an output register until the corner-turn takes it, and takes no new job while that register is still full when its next result would arrive.
+Compensator lanes advance every cycle, independent of the stream.
+
+The compensator taps and shift load from their shadow with the first sample of each shot with s mod 8 = 7, which ends with the pass's trigger, and hold until the pass's last multiply.
+That first sample is not accepted until the previous pass has completed its last multiply, so a pass never sees two sets of taps.
+
+With one compensator lane, a pass at P = 4,096 needs 12,288 lane cycles, and it must read its last history within four shots (at least 16,448 cycles at full rate), so the lane is 75% busy.
+At P = 256 the figures are 768 against 1,088 cycles.
+
+Flow control
+~~~~~~~~~~~~
+
+Backpressure is lossless.
+A write that would overwrite data not yet consumed waits:
+
+* a corner-turn write waits for the burst read that frees its slot,
+* a job waits for its lane's output register, which waits for its corner-turn write,
+* a comb shot's history write for channel j would wait for the job of the running pass that reads channel j.
+
+The last of these would leave channels behind j with nowhere to wait, because the lane pipeline drains without stopping.
+So the check is made earlier: on a comb shot, the sample that completes channel j (n = 4j+3) is held in the broadcast register, and ``s_axis_tready`` falls, until the running pass has read channel j's history or no pass is running.
+A pass reads its channels in order and never goes back, so a channel that passed the check finds its slot free when its write lands.
+Nothing after the broadcast register ever waits.
+
+A burst read never waits for a write.
+The 4,112-cycle bound for a 4,096-position shot holds while ``m_axis_tready`` is high.
+
+Pipeline and state-write latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A shot's last sample must reach its last state write (CIC state, and on a comb shot the history) within 12 cycles.
+The channel's CIC state is read from its SRAMs ahead of its FIR result, so the read does not add to the path.
+
+.. list-table:: Stage budget from the last accepted sample
+   :header-rows: 1
+
+   * - stage
+     - cycles
+   * - input register (skid buffer)
+     - 1
+   * - broadcast register
+     - 1
+   * - multiplier
+     - 2
+   * - accumulator
+     - 1
+   * - FIR scaling
+     - 1
+   * - integrators
+     - 2
+   * - combs and CIC scaling
+     - 2
+   * - CIC state write, history write
+     - 1
+   * - total
+     - 11
+
+``stat_shot_done`` pulses for one cycle when the last write of the shot has landed.
+The testbench prints the worst latency from the last sample's handshake to that pulse as ``FIGURE state_write_latency N``.
+If the count ever exceeds 12, the first cycle to recover is the multiplier's second stage (a one-stage multiplier takes about 5.7 ns at the slow corner).
+
+Memories
+--------
+
+All nine SRAMs are RM_IHPSG13_1P_1024x64_c2_bm_bist, single-ported, instantiated through the wrapper ``dec_sram``.
+The wrapper ties A_DLY to 1 and the BIST inputs to 0, and forces the memory enable off while ``scan_en`` is high.
+A read and a write never share a cycle on one macro.
+Every read lands in a register at the macro's pin edge with no logic in between, because the clock-to-output is 7.27 to 7.41 ns at the slow corner.
+
+.. list-table:: SRAM contents
+   :header-rows: 1
+
+   * - instances
+     - contents
+     - accesses
+   * - u_cic_ram0, u_cic_ram1
+     - CIC state of channel j at address j, 64 bits in each
+     - 1 read and 1 write per channel per shot
+   * - u_cmp_ram0, u_cmp_ram1, u_cmp_ram2
+     - compensator history at address j, 12 slots of 16 bits; slot t is bits 16(t mod 4) to 16(t mod 4)+15 of ram t div 4
+     - 1 masked write per channel per comb shot, 1 read per job
+   * - u_ct_ram0 to u_ct_ram3
+     - one corner-turn frame, 16 samples of 1,024 channel slots
+     - 1 masked write per output sample, burst reads
+
+The packing of the 128 state bits over the two macros is free, since nothing outside the CIC reads them.
+The history slot of w[q] is slot (k_q mod 12), where k_q counts comb shots since the core reset, so it runs on across sequences.
+A job masks to zero each slot that the current sequence has not written (w[q] with q < 0), using a fill count that restarts with the sequence and saturates at 12.
+Uninitialized contents never reach an output: CIC state is written before it is read in each sequence, unwritten history reads as zero, and the corner-turn sends only bursts written in the current sequence.
+
+Corner-turn
+-----------
+
+Rows arrive time-major (z[m] for channels 0 to C-1) and bursts leave channel-major (16 samples of one channel).
+One frame is 16 rows of 1,024 channel slots of 16 bits, which is exactly the four banks.
+It is rewritten in place: frame f+1 writes into the slots that the reads of frame f freed, in read order.
+
+Addressing
+~~~~~~~~~~
+
+The sample of row r and channel c has the 14-bit sequence number a = 1024 r + c.
+In frame f of a sequence it is stored at the slot address
+
+.. math::
+
+   A_f(a) = \mathrm{rotr}_{14}(a, \; 4f \bmod 14),
+
+the sequence number rotated right by 4f bits, which repeats every 7 frames.
+Bursts are read in the order t = 16 c + r, and read t of frame f frees slot A_f(rotr(t, 4)) = A_{f+1}(t), which is where write t of frame f+1 goes.
+
+A slot address A has seven 2-bit digits.
+Its bank is the XOR of the seven digits, its word is A[13:4] and its 16-bit lane within the word is A[3:2] (bits 16 A[3:2] to 16 A[3:2] + 15).
+The rotation moves whole digits, so the four bits of r always form two digits, and every burst has exactly four samples in each bank in every phase.
+A burst is read as one sample from each bank per cycle over four cycles.
+
+Write release
+~~~~~~~~~~~~~
+
+The reader's position is the next burst (frame r_f, channel r_c) and the writer's is the frame w_f of its next write.
+A write of sequence number a in frame g of the current sequence proceeds when one of these holds:
+
+* g = 0,
+* g >= 1, r_f >= g - 1, and the slot's previous occupant is free: c' = a div 16 is at least C, or r_f >= g, or r_c > c'.
+
+Here c' is the frame g-1 channel whose burst read frees the slot.
+Slots of channels at or above C are never written or read, so a slot whose c' is at or above C may still hold an older frame's sample, and the first condition (r_f >= g - 1, frame g-2 fully read) covers that case.
+
+Burst release
+~~~~~~~~~~~~~
+
+Burst (f, c) may be read once row 15 of channel c of frame f has been written.
+Bursts are read in order of channel and then frame.
+
+Change of P
+~~~~~~~~~~~
+
+A change of P starts a new sequence at the next shot start.
+The running compensator pass keeps its own channel count, history slot position and fill count, and finishes into the old sequence.
+A frame of the old sequence that is not complete is never read.
+The new sequence's first corner-turn write waits until every complete frame of the old sequence has been read (r_f = w_f), and then both positions restart at frame 0 with the new C.
+
+Output
+------
+
+Every burst is 17 beats on the link clock: a header beat with ``m_axis_tuser`` high and the frame's shot count on ``m_axis_tdata``, then the channel's 16 samples z[16f] to z[16f+15] in time order, the last with ``m_axis_tlast``.
+``m_axis_tdest`` carries the channel on all 17 beats.
+Bursts leave in the order that they are read.
+
+Asynchronous FIFO
+~~~~~~~~~~~~~~~~~
+
+The FIFO holds 32 words of 16 bits (header or sample) in registers without reset, and runs in packet mode.
+The core side writes a burst word by word at its own word pointer, and publishes it only when its last word is written, by advancing a 6-bit count of completed bursts.
+This count crosses to the link side in Gray code through a two-flop synchronizer, and it steps by one per burst, so only one bit changes at a time.
+The link side compares it with its own count of bursts taken, and so only ever sees whole bursts.
+The channel of each burst sits in a four-entry table beside the FIFO, written with the burst's first word and read by the link side under the same count.
+The link side returns its word read pointer (6 bits, Gray code, one step per word) through a two-flop synchronizer, and the core side writes a word only while fewer than 32 words are in use.
+
+Readout needs about 5% of the link's beats on average, so the FIFO is sized for the hand-over of whole bursts rather than for rate.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - source
+   * - clk_core
+     - 9.708 ns (103 MHz)
+     - 40 ns
+     - demodulator, west edge
+   * - clk_link
+     - 16.000 ns (62.5 MHz), asynchronous to clk_core
+     - 40 ns, related to clk_core
+     - packetizer, east edge
+
+The setup uncertainty is 3% of each period and the hold uncertainty is 50 ps.
+The only crossings are the FIFO's Gray counts and pointers (two-flop ``dec_sync``), the FIFO words and burst channels (qualified by the count), the reset copies, and the restart request and acknowledge of the FIFO.
+Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` at the faster clock's period and has no hold check.
+
+Register banks that hold their value on some cycles sit behind a ``dec_icg`` clock gate (sg13g2_slgcp_1, test enable on ``scan_en``).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_link_n`` are active low.
+Each is synchronized in its own domain by ``dec_rst_sync``, and ``test_mode`` bypasses the synchronizers so that a tester drives the registers' resets from the pins.
+
+.. list-table:: Reset synchronizers
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - assertion
+     - release
+   * - rst_core_n
+     - clk_core
+     - synchronous, after two clk_core edges
+     - synchronous, after two clk_core edges
+   * - rst_link_n
+     - clk_link
+     - asynchronous
+     - synchronous, after two clk_link edges
+   * - rst_link_n (core copy)
+     - clk_core
+     - asynchronous
+     - synchronous, after two clk_core edges
+
+The core reset is asserted through its synchronizer as well as released, so its assertion is timed against clk_core like any other path.
+An asynchronous assertion could clear the FIFO's write address and write enable registers at slightly different times and overwrite a FIFO word that must survive the reset.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+The core domain restarts with all configuration at its reset values.
+The FIFO's core-side burst count and word pointer of the last published burst are reset only by the core copy of ``rst_link_n``, so a core reset changes nothing that the link side reads, and unpublished words are dropped.
+The core side comes out of reset with a restart request raised (the request register resets to 1).
+The link side finishes the burst in flight with a normal handshake and ``m_axis_tlast``, then discards every published burst that it has not started, one word per cycle, and acknowledges.
+The core side writes no FIFO word until it sees the acknowledge, then lowers the request, and the link side lowers the acknowledge.
+
+Link reset alone
+~~~~~~~~~~~~~~~~
+
+The link side restarts with ``m_axis_tvalid`` low.
+The core copy of the reset clears the core side's burst count and pointers, so both sides restart at zero.
+Published bursts not yet sent are lost, and so is the burst being written, whose remaining words are read from the corner-turn and dropped.
+The core side sets the output-loss flag when the copy is asserted while the FIFO held any word, and resumes writing at the next burst boundary.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+.. list-table:: Minimum reset pulse
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must clear
+   * - rst_core_n
+     - 4 clk_core cycles (38.9 ns)
+     - two synchronizer stages, then one full cycle of reset at every core register
+   * - rst_link_n
+     - 4 clk_link cycles (64 ns)
+     - link synchronizer and registers, and the core copy (6 clk_core cycles)
+
+No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` stay low until their domain's synchronized reset has ended.
+
+Scan
+----
+
+Every register is a scan register, in eight chains within 10% of each other in length, stitched by placement.
+``scan_in`` and ``scan_out`` are ports of the RTL, and the RTL drives ``scan_out`` low until the chains are stitched.
+No lockup latch is used, because latches other than the clock gates are excluded.
+In shift mode both clock ports carry the 40 ns tester clock as related clocks, the link-domain registers sit at the tail of one chain, and the hop between the trees is a timed shift path with hold repair.
+No chain ends on a synchronizer's first stage.
+SRAM enables are forced off while ``scan_en`` is high.
+
+Cell list
+---------
+
+Product quality releases the block only on cells that passed the fab line's yield qualification.
+A script derives the allowed list from the installed Liberty and CDL of the standard-cell library at build time and writes it to the build folder, leaving the library views untouched.
+It excludes four-input NAND, NOR, AND and OR cells, AOI and OAI cells whose transistor netlist has three devices in series, delay cells, and latches other than the clock gates.
+On clock nets, drive-1 buffers and inverters are excluded, while the clock gates themselves are drive-1 cells and are allowed.
+The list binds synthesis, repair, clock tree, hold repair and ECOs.
+
+Floorplan
+---------
+
+The core is a rectangle with an aspect ratio of 1.5:1, long side east-west, at 53% utilization, counted as standard-cell and macro area over core area.
+The macro area is 9 x 263,946 um2 = 2,375,515 um2.
+With a final standard-cell area of 0.80 mm2 (estimate, to be replaced by the first full pass), the core is 5.99 mm2, about 2,998 x 1,999 um.
+
+The SRAMs (784.48 x 336.46 um) form a 3 x 3 matrix against the east, north and south core edges, with 40 um between columns.
+The matrix is 2,433 um wide, so a west region of about 525 um remains after a 40 um channel.
+Between the three rows run two logic bands of about 495 um.
+
+.. list-table:: SRAM matrix (pins face the band whose logic uses them)
+   :header-rows: 1
+
+   * - column
+     - north row (flush)
+     - middle row (centred)
+     - south row (flush)
+   * - west
+     - u_cic_ram0, R0
+     - u_cic_ram1, MX
+     - u_ct_ram1, MX
+   * - centre
+     - u_cmp_ram0, R0
+     - u_cmp_ram1, MX
+     - u_ct_ram2, MX
+   * - east
+     - u_cmp_ram2, R0
+     - u_ct_ram0, R0
+     - u_ct_ram3, MX
+
+The ingress sits at the west edge centre next to the ``s_axis`` pins, with the lanes around it.
+The CIC logic sits at the west end of the upper band, the compensator history and job issue in its centre and east.
+The corner-turn logic runs along the lower band, with the burst framing, FIFO and link logic at its east end next to the ``m_axis`` pins.
+Metal1 to Metal4 are blocked over the SRAMs, so north-south signals use the west region and the 40 um channels.
+
+Power grid
+----------
+
+Metal1 carries the cell rails.
+Metal5 straps run east-west over the core and over the SRAMs, where they join the macros' Metal4 supply pins.
+TopMetal1 straps run north-south and are the block's supply pins.
+The block has no TopMetal2 shape, because the chip's straps run there.
+The static drop limit is 3% per rail.
+
+Timing budgets
+--------------
+
+At the slow corner (1.08 V, 125 C) with 5% derates:
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - path
+     - available
+   * - s_axis input to its first register, and register to s_axis_tready
+     - 9.708 - 6.3 - 0.292 = 3.12 ns, less setup or clock-to-output
+   * - SRAM clock to capture register
+     - about 1.3 ns after the macro's derated 7.78 ns and the register's setup, plus the early SRAM clock
+   * - register to SRAM input, hold
+     - 0.9 to 1.05 ns required at the slow corner, met by the early SRAM clock
+   * - core register to register
+     - 9.42 ns
+   * - m_axis input and output
+     - 16 - 7.2 - 0.48 = 8.32 ns
+   * - shift mode
+     - 40 ns, scan budgets of 20 ns each way
