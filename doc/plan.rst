@@ -375,6 +375,23 @@ The link side returns its word read pointer (6 bits, Gray code, one step per wor
 
 Readout needs about 5% of the link's beats on average, so the FIFO is sized for the hand-over of whole bursts rather than for rate.
 
+Protocol models
+---------------
+
+Two ordering protocols of the block are model-checked with Rumur (``make model``, outside CI).
+Each model is scaled down to the smallest size at which requests collide, and each takes under a second.
+
+The corner-turn model (model/ctrn.m) has 2 rows of 4 channel slots, so a sequence number has 3 bits and a frame rotates it by one bit.
+It runs every channel count from 2 to 4 (the smallest, 2, keeps the block's ratio of 1,024 slots to 16 rows for C = 64), with a change of channel count between any two rows, and checks that no write overwrites an unread sample of a complete frame, that every burst reads the samples of its own frame, row and channel, and that the writer never deadlocks.
+Without the condition that frame g-2 is fully read, the model finds a write that overwrites an unread sample, so that condition is part of the write release.
+The model leaves out the four banks, because the bank map is a bijection of slots and cannot change the order of events.
+
+The FIFO model (model/fifo.m) has 4 words and 3-word bursts, so a burst wraps and two bursts never fit, as in the block.
+Synchronizers are copies that catch up with their source at any time, which is what a Gray count or a single bit gives.
+It allows two resets of either kind at any point, and checks that the link side sends only published bursts, whole, in order, with no word of another burst and none twice, that the core side never overruns the link side, and that bursts keep flowing.
+With a level request and acknowledge it finds a core reset between the two phases after which the core resumes on a stale acknowledge, which is why the restart uses a token.
+The model leaves out data values, the channel table and the header, which follow the words.
+
 Clocks
 ------
 
@@ -395,7 +412,7 @@ Clocks
      - packetizer, east edge
 
 The setup uncertainty is 3% of each period and the hold uncertainty is 50 ps.
-The only crossings are the FIFO's Gray counts and pointers (two-flop ``dec_sync``), the FIFO words and burst channels (qualified by the count), the reset copies, and the restart request and acknowledge of the FIFO.
+The only crossings are the FIFO's Gray counts and pointers (two-flop ``dec_sync``), the FIFO words and burst channels (qualified by the count), the reset copies, and the FIFO's restart and acknowledge tokens.
 Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` at the faster clock's period and has no hold check.
 
 Register banks that hold their value on some cycles sit behind a ``dec_icg`` clock gate (sg13g2_slgcp_1, test enable on ``scan_en``).
@@ -434,9 +451,17 @@ Core reset alone
 
 The core domain restarts with all configuration at its reset values.
 The FIFO's core-side burst count and word pointer of the last published burst are reset only by the core copy of ``rst_link_n``, so a core reset changes nothing that the link side reads, and unpublished words are dropped.
-The core side comes out of reset with a restart request raised (the request register resets to 1).
-The link side finishes the burst in flight with a normal handshake and ``m_axis_tlast``, then discards every published burst that it has not started, one word per cycle, and acknowledges.
-The core side writes no FIFO word until it sees the acknowledge, then lowers the request, and the link side lowers the acknowledge.
+
+The restart is told to the link side by a one-bit token rather than a request and acknowledge pair.
+The core side keeps a restart token, which only the core copy of the link reset clears, and inverts it in the first cycle of every core reset.
+The link side keeps an acknowledge token, cleared by the link reset.
+When the link side's synchronized copy of the restart token differs from its acknowledge token, it finishes the burst in flight with a normal handshake and ``m_axis_tlast``, discards every published burst that it has not started, one word per cycle, and then copies the restart token that it acted on into the acknowledge token.
+The core side writes FIFO words only while its synchronized copy of the acknowledge token equals its restart token, and the link side starts a burst only while its two tokens are equal.
+
+A level request and acknowledge would not be safe here.
+A core reset can fall between the two phases of a handshake, and the core side then cannot tell a late acknowledge of the old request from one of its new request, so it could resume before the link side has discarded the old bursts.
+The token changes with every core reset, so an acknowledge given before the last reset never matches it.
+Two core resets that both end before the link side sees the first leave the token unchanged, and the link side may then still send bursts published before the first reset.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~

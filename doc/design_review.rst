@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by readers who had no part in writing it.
+Each of them worked concrete cases through the plan and reported only faults with a failing case.
+A second reading of the plan later added cases R1 to R5.
+The table keeps every finding with its fix and the testbench run or flow run that covers it.
+Testbench runs are named by their plusargs (``test=...``).
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - At P = 4,096 and 24 kHz about 195 idle cycles follow x[4095]. Lanes that hold while no sample is accepted keep channel 1,023's last product in the multiplier until the next shot, or forever at the end of the stream.
+     - high
+     - Only operand issue and the channel and tap counters wait for a sample. Products, accumulations, the CIC hand-off and the CIC pipeline drain with valid bits.
+     - ``test=gaps``: ``state_write_latency`` with idle cycles, another shot and the end of the stream after the last sample
+   * - O2
+     - In the causal schedule each lane multiplies the newest sample, so taps 1 to 31 of a 32-sample delay line are never read, and a direct form breaks the 12-cycle limit.
+     - medium
+     - Broadcast (polyphase) form: one broadcast register, a 32-entry coefficient ring read at fixed positions, no delay line.
+     - every run, bit-exact against the model
+   * - O3
+     - At P = 256 a release rule per row waits for channels that are never written and deadlocks after about 144 shots.
+     - medium
+     - Each write checks its own slot and waits only while it holds an unread sample of a channel below C. Frame g-2 must also be fully read, because slots of channels at or above C can hold an older frame's sample.
+     - ``test=small``: P = 256 past the first frame change and past the rotation period of 7 frames
+   * - O4
+     - With the channel in 10 header bits, a 6-bit shot count steps by 128 modulo 64 and never changes.
+     - medium
+     - The channel moves to ``m_axis_tdest``, and the header carries the shot count modulo 65,536.
+     - every run: header and ``m_axis_tdest`` checked on every burst
+   * - O5
+     - Under rotation no two samples of a burst share a 64-bit word, so bursts cannot be read by word.
+     - note
+     - Bank = XOR of the seven 2-bit address digits, four samples of a burst in each bank, one 16-bit sample per bank per cycle.
+     - ``test=small`` and ``test=workload``, all rotation phases
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At P = 256 and 24 kHz about 4,036 idle cycles follow each shot, so lanes that hold with the stream break the 12-cycle limit.
+     - high
+     - As O1.
+     - ``test=gaps``
+   * - L2
+     - ``rst_core_n`` alone with beat 6 of a burst waiting on a low ``m_axis_tready``: the link side was emptied by the reset copy, and ``m_axis_tvalid`` fell without a handshake.
+     - medium
+     - Packet-mode FIFO. The link side finishes the burst in flight, then discards the bursts it has not started and acknowledges a restart request.
+     - ``test=rst_core``
+   * - L3
+     - With two compensator lanes a pass at P = 4,096 runs into the next shot, and taps loaded at that shot start gave one row two filters.
+     - medium
+     - The compensator taps load with the first sample of each shot with s mod 8 = 7, which waits until the previous pass's last multiply.
+     - ``test=config``: new compensator taps sent during a comb shot
+   * - L4
+     - A 32-tap packet cut short after 20 words, or split by a shot start, left 20 new and 12 old taps in use.
+     - medium
+     - Staging registers. A group moves to its shadow only after a well-formed packet, and a malformed one sets a flag.
+     - ``test=config``: short packet, missing tlast, unknown group, packet interleaved with a shot start
+   * - L5
+     - After a change of P the new sequence's first row overwrote slots of a frame that the link had not read.
+     - medium
+     - The new sequence's first write waits until every complete frame of the old sequence has been read.
+     - ``test=pchange``: a change of P with frames unread under backpressure
+   * - L6
+     - A rule against every drive-1 cell on clock nets would reject the clock gates.
+     - low
+     - The rule names sg13g2_buf_1 and sg13g2_inv_1 only.
+     - the cell-list script and the clock-net check of the flow
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - With ``m_axis_tready`` low for about 16 shots the corner-turn fills, jobs wait, the CIC waits and the input stops. Lanes that advance only on accepted samples could then never finish the waiting jobs.
+     - high
+     - Compensator lanes advance every cycle. A job copies its history when it reads it, so the CIC waits only for that read. The stage budget places the history write in cycle 11.
+     - ``test=backpressure``: long stall until ``s_axis_tready`` falls, then recovery without loss
+   * - B2
+     - The SRAM inputs need 0.9 to 1.05 ns of hold at the slow corner against about 0.3 ns of clock-to-output, which would take the whole 8% hold-buffer share in buffers.
+     - medium
+     - All nine SRAM clock pins sit on an early branch of the core tree, at least 0.8 ns ahead of their flops.
+     - not yet run: needs the clock tree
+   * - B3
+     - 0.70 mm2 of final standard cells leaves 8 to 9 um2 per cell besides the flops, less than the arithmetic needs.
+     - medium
+     - The estimate is 0.80 mm2, and the core is derived again from the first full pass at RTL freeze.
+     - first synthesis (runs/)
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A write pointer published only at burst ends jumps by 17. From 8 to 25 its Gray code changes three bits, and a sample taken while they settle reads 7, so the FIFO looks empty with a beat still waiting.
+     - high
+     - A Gray count of completed bursts crosses instead, one step per burst.
+     - assertion on the published count in the RTL, ``test=backpressure``
+   * - R2
+     - After a core reset the cleared write pointer and the reset copy crossed separately, so the link side could read 17 stale words, and a burst stalled after five beats could be overwritten from entry 0.
+     - high
+     - A core reset leaves the published count and pointer unchanged. The core side raises a restart request and writes nothing until the link side acknowledges at its burst boundary.
+     - ``test=rst_core``: core reset with the FIFO empty and with a burst stalled mid-way
+   * - R3
+     - With the corner-turn full, channel j's history write waits, but the samples completing channels j+1 and j+2 were already accepted, and the draining pipeline had nowhere to keep them.
+     - high
+     - On a comb shot, the sample completing channel j waits in the broadcast register until the running pass has read channel j's history.
+     - ``test=backpressure``
+   * - R4
+     - A change of P waited for the end of the running compensator pass, which depends on N_LANES and link stalls, so shots of the new length were processed with the old P.
+     - medium
+     - P applies at the next shot start. The running pass keeps its own channel count, history slot position and fill count.
+     - ``test=pchange``
+   * - R5
+     - An asynchronously asserted core reset can clear the FIFO's write address and write enable at different times and overwrite a word that must survive the reset.
+     - medium
+     - The core reset is asserted through its synchronizer, so it reaches every register as a timed path.
+     - recovery and removal timing of the core reset net; ``test=rst_core``
