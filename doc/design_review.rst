@@ -153,3 +153,26 @@ Second reading
      - medium
      - The core reset is asserted through its synchronizer, so it reaches every register as a timed path.
      - recovery and removal timing of the core reset net; ``test=rst_core``
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - With only the per-slot rule, a frame g write lands in a slot whose frame g-1 channel is at or above C, while the slot still holds an unread sample of frame g-2.
+     - high
+     - A write of frame g also waits until frame g-2 is fully read.
+     - model/ctrn.m (``make model``), ``test=small``
+   * - M2
+     - A core reset between the request and the acknowledge of a level handshake lets the core side resume on the acknowledge of the old request, before the link side discards the old bursts.
+     - medium
+     - The restart is a one-bit token that the core side inverts in every reset and the link side copies into its acknowledge after the discard.
+     - model/fifo.m (``make model``), ``test=rst_core``
