@@ -1,0 +1,61 @@
+# Beardfish-DEC
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: all
+all: place
+
+# ---------------------------------------------------------------------------
+# Physical design: cell list, synthesis, floorplan, placement
+# ---------------------------------------------------------------------------
+
+FLOW_BUILD := build/flow
+CELL_LIST := $(FLOW_BUILD)/cells
+STDCELL_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+FLOW_VARIANT ?= base
+FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(FLOW_VARIANT)
+
+# FLOW_RTL replaces the design's file list, for a trial run on other sources.
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	$(if $(FLOW_RTL),VERILOG_FILES="$(abspath $(wildcard $(FLOW_RTL)))")
+
+# Stage results and the project files that feed them beyond what the flow tracks.
+# A newer input removes the result, so the flow restarts from that stage.
+FLOW_INPUTS = \
+	1_1_yosys_canonicalize.rtlil:flow/synth.mk,$(CELL_LIST)/dont_use.txt \
+	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
+	2_2_floorplan_macro.odb:flow/floorplan.tcl \
+	3_3_place_gp.odb:flow/scan_stitch.tcl
+
+.PHONY: cell-list
+cell-list: $(CELL_LIST)/dont_use.txt
+
+$(CELL_LIST)/dont_use.txt: scripts/cell_list.tcl $(wildcard $(STDCELL_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(STDCELL_VIEWS)/cdl/sg13g2_stdcell.cdl)
+	tclsh scripts/cell_list.tcl -out $(CELL_LIST)
+
+.PHONY: flow-inputs
+flow-inputs: $(CELL_LIST)/dont_use.txt
+	@mkdir -p $(FLOW_RESULTS)
+	@for rule in $(FLOW_INPUTS); do \
+		result=$(FLOW_RESULTS)/$${rule%%:*}; \
+		for input in $$(echo $${rule#*:} | tr , ' '); do \
+			if [ -e $$result ] && [ $$input -nt $$result ]; then \
+				echo "flow: $$input changed, rebuilding from $$(basename $$result)"; \
+				rm -f $$result; \
+			fi; \
+		done; \
+	done
+
+.PHONY: synth floorplan place
+synth floorplan place: flow-inputs
+	$(ORFS) $@
+
+# The good run must pass and every bad input under tests/cases/cell_list must stop the script.
+.PHONY: test-cell-list
+test-cell-list:
+	@mkdir -p $(FLOW_BUILD)
+	sh tests/test_cell_list.sh $(FLOW_BUILD)/test-cell-list
