@@ -28,7 +28,19 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=small +seed=1",
+      "+test=gaps +seed=2",
+      "+test=pchange +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=config +seed=5",
+      "+test=rst_core +seed=6",
+      "+test=rst_link +seed=7",
+      "+test=rst_both +seed=8",
+      "+test=random +seed=9",
+      "+test=random +seed=10"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "tb/dec_model.sv",

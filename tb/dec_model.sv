@@ -130,6 +130,7 @@ package dec_model_pkg;
     bit word_started_shot;
     bit word_started_sequence;
     bit word_dropped;
+    int fill_length;
 
     function new();
       checksum = 0;
@@ -190,6 +191,7 @@ package dec_model_pkg;
       word_started_shot = 0;
       word_started_sequence = 0;
       word_dropped = 0;
+      fill_length = 0;
       if (dest) begin
         put_config(data, last);
       end else begin
@@ -204,6 +206,7 @@ package dec_model_pkg;
           while (position < shot_length) begin
             samples[position] = 0;
             position++;
+            fill_length++;
           end
           word_filled_shot = 1;
           shots_filled++;
