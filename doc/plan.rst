@@ -453,15 +453,16 @@ The core domain restarts with all configuration at its reset values.
 The FIFO's core-side burst count and word pointer of the last published burst are reset only by the core copy of ``rst_link_n``, so a core reset changes nothing that the link side reads, and unpublished words are dropped.
 
 The restart is told to the link side by a one-bit token rather than a request and acknowledge pair.
-The core side keeps a restart token, which only the core copy of the link reset clears, and inverts it in the first cycle of every core reset.
+The core side keeps a restart token, which only the core copy of the link reset clears, and inverts it in the first cycle of a core reset if the previous restart has been acknowledged.
+While a restart is still unacknowledged the token is left as it is, because the core side has written nothing since that restart began, and a second inversion would cancel it.
 The link side keeps an acknowledge token, cleared by the link reset.
 When the link side's synchronized copy of the restart token differs from its acknowledge token, it finishes the burst in flight with a normal handshake and ``m_axis_tlast``, discards every published burst that it has not started, one word per cycle, and then copies the restart token that it acted on into the acknowledge token.
 The core side writes FIFO words only while its synchronized copy of the acknowledge token equals its restart token, and the link side starts a burst only while its two tokens are equal.
 
 A level request and acknowledge would not be safe here.
 A core reset can fall between the two phases of a handshake, and the core side then cannot tell a late acknowledge of the old request from one of its new request, so it could resume before the link side has discarded the old bursts.
-The token changes with every core reset, so an acknowledge given before the last reset never matches it.
-Two core resets that both end before the link side sees the first leave the token unchanged, and the link side may then still send bursts published before the first reset.
+The token changes with every core reset that finds no restart pending, so an acknowledge given before that reset never matches it.
+A second core reset during a pending restart is covered by the same discard, however close the two resets are.
 
 Link reset alone
 ~~~~~~~~~~~~~~~~
@@ -470,6 +471,8 @@ The link side restarts with ``m_axis_tvalid`` low.
 The core copy of the reset clears the core side's burst count and pointers, so both sides restart at zero.
 Published bursts not yet sent are lost, and so is the burst being written, whose remaining words are read from the corner-turn and dropped.
 The core side sets the output-loss flag when the copy is asserted while the FIFO held any word, and resumes writing at the next burst boundary.
+The core side sees the copy through a two-flop synchronizer, so up to three cycles pass before it stops writing.
+A burst of which any word has been written by then is dropped, and a burst not yet begun is written whole once the copy is released.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
