@@ -59,3 +59,10 @@ synth floorplan place: flow-inputs
 test-cell-list:
 	@mkdir -p $(FLOW_BUILD)
 	sh tests/test_cell_list.sh $(FLOW_BUILD)/test-cell-list
+
+# The placed database and the flow settings against the floorplan and scan targets.
+# Shown to fail on a copy of a placed database with u_ct_ram3 turned from MX to R0: the items
+# "SRAM u_ct_ram3" and its keep-out failed and the check exited with 1.
+.PHONY: check-floorplan
+check-floorplan:
+	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb PROJECT_DIR=$(CURDIR) openroad -exit -no_init scripts/check_floorplan.tcl
