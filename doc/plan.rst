@@ -215,11 +215,15 @@ It reads the channel's 12 history samples in one cycle, copies them into its lan
 Jobs are issued in channel order, trailing the comb writes of the shot that triggers the pass (a pass is the C jobs of one z[m]).
 A job is issued to any compensator lane whose operand register is free.
 Because the history is copied, the next comb write to that channel waits only for the job's history read, never for its multiplies.
-A lane keeps its result in an output register until the corner-turn takes it, and takes no new job while that register is still full when its next result would arrive.
+A pass therefore starts while its trigger shot is still arriving, and the bursts of a frame's first channels can leave before that shot's last sample has been taken.
+Results leave the lanes one per cycle in the order the jobs were issued, which is channel order, and are scaled into a result queue of two words per compensator lane that feeds the corner-turn.
+A lane cannot stop to wait for the corner-turn, so a job is issued only while the queue has room for its result, counting the results still in the lanes.
+With two queue words per lane, one lane can start a job every 12 cycles while the corner-turn takes its words.
 Compensator lanes advance every cycle, independent of the stream.
 
-The compensator taps and shift load from their shadow with the first sample of each shot with s mod 8 = 7, which ends with the pass's trigger, and hold until the pass's last multiply.
-That first sample is not accepted until the previous pass has completed its last multiply, so a pass never sees two sets of taps.
+The compensator taps and shift load from their shadow with the first sample of each shot with s mod 8 = 7, which ends with the pass's trigger, and hold until the pass's last result has been scaled.
+That first sample waits in the input register until the previous pass's last result has been scaled, so a pass never sees two sets of taps or two shifts.
+The start sample of a shot cannot be foreseen, because it may end a short shot, so it is taken and then waits, and ``s_axis_tready`` falls once the skid register behind it is full.
 
 With one compensator lane, a pass at P = 4,096 needs 12,288 lane cycles, and it must read its last history within four shots (at least 16,448 cycles at full rate), so the lane is 75% busy.
 At P = 256 the figures are 768 against 1,088 cycles.
@@ -231,11 +235,15 @@ Backpressure is lossless.
 A write that would overwrite data not yet consumed waits:
 
 * a corner-turn write waits for the burst read that frees its slot,
-* a job waits for its lane's output register, which waits for its corner-turn write,
+* a job waits for room in the result queue, which waits for its corner-turn write,
 * a comb shot's history write for channel j would wait for the job of the running pass that reads channel j.
 
 The last of these would leave channels behind j with nowhere to wait, because the lane pipeline drains without stopping.
-So the check is made earlier: on a comb shot, the sample that completes channel j (n = 4j+3) is held in the broadcast register, and ``s_axis_tready`` falls, until the running pass has read channel j's history or no pass is running.
+So the check is made earlier: on a comb shot, the sample that completes channel j (n = 4j+3) does not reach the broadcast register until the running pass has read channel j's history or no pass is running.
+The check only concerns a pass triggered by an earlier shot, because the trigger shot's own pass trails its writes.
+``s_axis_tready`` falls before such a sample is taken, whenever the next completing position of the shot is at most two positions ahead and its channel has not been read, because the skid buffer can hold two words.
+A sample that waits therefore waits on the bus and not after its handshake, and the state-write latency stays within its bound under backpressure.
+Only the zero samples that complete a short shot wait at the input of the broadcast register.
 A pass reads its channels in order and never goes back, so a channel that passed the check finds its slot free when its write lands.
 Nothing after the broadcast register ever waits.
 
@@ -247,6 +255,7 @@ Pipeline and state-write latency
 
 A shot's last sample must reach its last state write (CIC state, and on a comb shot the history) within 12 cycles.
 The channel's CIC state is read from its SRAMs ahead of its FIR result, so the read does not add to the path.
+The read of channel j+1 is made two cycles after channel j's FIR result and the write of channel j four cycles after it, so the two never meet on the macros whatever the spacing of the samples.
 
 .. list-table:: Stage budget from the last accepted sample
    :header-rows: 1
@@ -273,6 +282,7 @@ The channel's CIC state is read from its SRAMs ahead of its FIR result, so the r
      - 11
 
 ``stat_shot_done`` pulses for one cycle when the last write of the shot has landed.
+The last writes land on the tenth clk_core edge after the last sample's handshake, and the pulse is high in the cycle after that edge.
 The testbench prints the worst latency from the last sample's handshake to that pulse as ``FIGURE state_write_latency N``.
 If the count ever exceeds 12, the first cycle to recover is the multiplier's second stage (a one-stage multiplier takes about 5.7 ns at the slow corner).
 
@@ -491,6 +501,8 @@ Minimum lengths
      - link synchronizer and registers, and the core copy (6 clk_core cycles)
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` stay low until their domain's synchronized reset has ended.
+The core registers leave reset on the second clk_core edge after the pin rises, and ``s_axis_tready`` rises on that same edge, so that a word can be taken on the third.
+The ready register therefore has no reset of its own and is cleared from the synchronizer's first stage, which gives the value that the synchronized reset takes at the next edge.
 
 Scan
 ----
