@@ -1,7 +1,7 @@
 // Beardfish-DEC top level
 
 module beardfish_dec #(
-  parameter int N_LANES = 10
+  parameter int N_LANES = 9
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
