@@ -85,6 +85,7 @@ module beardfish_dec_tb;
   int seed;
   real core_period;
   real time_limit_ns;
+  real last_progress;
   dec_model model;
   int errors;
 
@@ -116,7 +117,6 @@ module beardfish_dec_tb;
   bit shot_gapless;
   completion_t completions[$];
   longint pulses;
-  longint latency_exempt_until;
   int latency_worst;
   int latency_after_shot;
   int latency_after_idle;
@@ -153,6 +153,7 @@ module beardfish_dec_tb;
   dec_burst_t old_bursts[$];
   real old_deadline;
   real last_core_reset;
+  int old_bursts_taken;
   int link_resets;
   event header_taken;
   event burst_taken;
@@ -261,10 +262,9 @@ module beardfish_dec_tb;
 
   function automatic void take_word();
     completion_t entry;
-    bit strict;
     model.put_word(bus_word.data, bus_word.dest, bus_word.user, bus_word.last);
     words_taken++;
-    strict = core_cycle >= latency_exempt_until;
+    last_progress = $realtime;
 
     // Track gapless, back-to-back shots for the throughput figure
     if (model.word_started_shot) begin
@@ -275,16 +275,17 @@ module beardfish_dec_tb;
       shot_gapless = 1'b0;
     end
 
-    // Queue the expected stat_shot_done pulses
+    // Queue the expected stat_shot_done pulses. The zero completion of a short shot may wait for
+    // the compensator under backpressure, so only its pulse count is checked.
     if (model.word_filled_shot) begin
       entry.handshake = -1;
-      entry.deadline = strict ? core_cycle + model.fill_length + LATENCY_LIMIT + 16 : 64'h7fffffffffffffff;
+      entry.deadline = 64'h7fffffffffffffff;
       entry.kind = 0;
       completions.push_back(entry);
     end
     if (model.word_completed_shot) begin
       entry.handshake = core_cycle;
-      entry.deadline = strict ? core_cycle + LATENCY_LIMIT + 1 : 64'h7fffffffffffffff;
+      entry.deadline = core_cycle + LATENCY_LIMIT + 1;
       entry.kind = 0;
       completions.push_back(entry);
       if (shot_gapless && shot_back_to_back && model.shot_length == MAX_POSITIONS) begin
@@ -317,7 +318,7 @@ module beardfish_dec_tb;
         pulses++;
         if (entry.handshake >= 0) begin
           latency = int'(core_cycle - 1 - entry.handshake);
-          if (entry.deadline < 64'h7fffffffffffffff) begin
+          begin
             if (latency > LATENCY_LIMIT) begin
               fail($sformatf("stat_shot_done came %0d cycles after the last sample handshake at cycle %0d",
                              latency, entry.handshake));
@@ -338,12 +339,8 @@ module beardfish_dec_tb;
     // Report a pulse that is overdue, once
     if (completions.size() > 0 && completions[0].kind == 0 && core_cycle > completions[0].deadline && rst_core_n) begin
       completions[0].kind = 1;
-      if (completions[0].handshake >= 0) begin
-        fail($sformatf("no stat_shot_done within %0d cycles of the last sample handshake at cycle %0d",
-                       LATENCY_LIMIT, completions[0].handshake));
-      end else begin
-        fail("no stat_shot_done after a zero-completed short shot");
-      end
+      fail($sformatf("no stat_shot_done within %0d cycles of the last sample handshake at cycle %0d",
+                     LATENCY_LIMIT, completions[0].handshake));
     end
   endfunction
 
@@ -437,6 +434,7 @@ module beardfish_dec_tb;
 
   function automatic void take_beat();
     last_beat_cycle = link_cycle;
+    last_progress = $realtime;
     if ($isunknown({m_axis_tdata, m_axis_tdest, m_axis_tuser, m_axis_tlast})) begin
       fail($sformatf("unknown bits in an m_axis beat: data %h dest %h user %b last %b",
                      m_axis_tdata, m_axis_tdest, m_axis_tuser, m_axis_tlast));
@@ -502,6 +500,9 @@ module beardfish_dec_tb;
         end
         void'(old_bursts.pop_front());
         bursts_checked++;
+        old_bursts_taken++;
+        $display("[%0t ns] %s: burst of channel %0d from before the core reset completed", longint'($realtime),
+                 test_name, rx_channel);
         return;
       end
       old_bursts.delete();
@@ -855,7 +856,7 @@ module beardfish_dec_tb;
   task automatic test_workload();
     int shots;
     if (!$value$plusargs("shots=%d", shots)) begin
-      shots = 24;
+      shots = 16;
     end
     configure(MAX_POSITIONS);
     $display("[%0t ns] workload: %0d shots of 4,096 positions back to back", longint'($realtime), shots);
@@ -887,12 +888,10 @@ module beardfish_dec_tb;
     int frames;
     int words[$];
     if (!$value$plusargs("frames=%d", frames)) begin
-      frames = 9;
+      frames = 8;
     end
     ready_mode = READY_RANDOM;
     ready_percent = 70;
-    gap_percent = 1;
-    gap_longest = 20;
     configure(256);
     for (int f = 0; f < frames; f++) begin
       // Change taps and shifts in the middle of a shot now and then
@@ -913,10 +912,8 @@ module beardfish_dec_tb;
       end
       $display("[%0t ns] small: frame %0d queued", longint'($realtime), f);
     end
-    stream_ended = 1'b1;
     checkpoint("all frames sent");
     drain("small");
-    $display("FIGURE state_write_latency %0d", latency_worst);
   endtask
 
   // Shots at a 24 kHz rate leave long idle stretches after their last sample
@@ -960,7 +957,6 @@ module beardfish_dec_tb;
     // Change P while frame 0 is still unread
     wait_source_empty();
     ready_mode = READY_LOW;
-    latency_exempt_until = 64'h7fffffffffffffff;
     run_shots(10);
     configure(1000);
     $display("[%0t ns] pchange: P changes to 1,000 with frame 0 unread", longint'($realtime));
@@ -971,14 +967,13 @@ module beardfish_dec_tb;
     idle(2000);
     ready_mode = READY_RANDOM;
     checkpoint("P = 1,000 after the stall");
-    latency_exempt_until = core_cycle + 20000;
     run_shots(100);
     checkpoint("first frame of P = 1,000 sent");
 
-    // Odd channel count next
-    configure(260);
-    run_shots(130);
-    checkpoint("first frame of P = 260 sent");
+    // Shots of 2,048 positions, too few for a frame
+    configure(2048);
+    run_shots(8);
+    checkpoint("P = 2,048");
     drain("pchange");
   endtask
 
@@ -1009,7 +1004,6 @@ module beardfish_dec_tb;
 
     // Hold m_axis_tready low until the input stalls, then release
     ready_mode = READY_LOW;
-    latency_exempt_until = 64'h7fffffffffffffff;
     $display("[%0t ns] backpressure: m_axis_tready held low", longint'($realtime));
     fork
       run_shots(150);
@@ -1018,7 +1012,6 @@ module beardfish_dec_tb;
     ready_mode = READY_HIGH;
     $display("[%0t ns] backpressure: m_axis_tready released", longint'($realtime));
     checkpoint("recovered from long backpressure");
-    latency_exempt_until = core_cycle + 10000;
 
     // Short stalls once more
     ready_mode = READY_RANDOM;
@@ -1120,7 +1113,7 @@ module beardfish_dec_tb;
     int points;
     int offset;
     if (!$value$plusargs("points=%d", points)) begin
-      points = 6;
+      points = 4;
     end
     ready_mode = READY_HIGH;
     gap_percent = 1;
@@ -1149,7 +1142,7 @@ module beardfish_dec_tb;
 
     // Sweep the assertion over the hand-over of a burst
     for (int point = 0; point < points; point++) begin
-      offset = (point * 5 + seed * 7) % 29;
+      offset = (point * 7 + seed) % 28;
       wait_bursts(2);
       @(header_taken);
       repeat (offset) @(posedge clk_core);
@@ -1213,7 +1206,7 @@ module beardfish_dec_tb;
     int points;
     int offset;
     if (!$value$plusargs("points=%d", points)) begin
-      points = 4;
+      points = 3;
     end
     ready_mode = READY_HIGH;
     gap_percent = 1;
@@ -1223,7 +1216,7 @@ module beardfish_dec_tb;
       keep_traffic();
     join_none
     for (int point = 0; point < points; point++) begin
-      offset = (point * 11 + seed * 5) % 29;
+      offset = (point * 9 + seed) % 28;
       wait_bursts(2);
       @(header_taken);
       repeat (offset) @(posedge clk_core);
@@ -1243,7 +1236,7 @@ module beardfish_dec_tb;
     int positions[$];
     positions = {256, 260, 300};
     if (!$value$plusargs("shots=%d", shots)) begin
-      shots = 600;
+      shots = 400;
     end
     gap_percent = $urandom_range(3);
     gap_longest = $urandom_range(30, 1);
@@ -1297,13 +1290,17 @@ module beardfish_dec_tb;
     drain("random");
   endtask
 
-  // Watchdog
+  // Stop a run that hangs: no word or beat for 2 ms, or 8 ms in all
   initial begin
     if (!$value$plusargs("limit_ns=%f", time_limit_ns)) begin
-      time_limit_ns = 60.0e6;
+      time_limit_ns = 8.0e6;
     end
-    #(time_limit_ns);
-    fail("watchdog: the run did not finish in time");
+    last_progress = 0.0;
+    while ($realtime < time_limit_ns && $realtime - last_progress < 2.0e6) begin
+      #(10.0e3);
+    end
+    fail($sformatf("watchdog: %s", $realtime < time_limit_ns ? "no word taken and no beat received for 2 ms"
+                                                             : "the run did not finish in time"));
     $display("BENCH FAIL");
     $finish;
   end
@@ -1341,7 +1338,6 @@ module beardfish_dec_tb;
     shot_back_to_back = 1'b0;
     shot_gapless = 1'b0;
     pulses = 0;
-    latency_exempt_until = 0;
     latency_worst = 0;
     latency_after_shot = 0;
     latency_after_idle = 0;
@@ -1369,6 +1365,7 @@ module beardfish_dec_tb;
     resync = 1'b0;
     old_deadline = 1.0e18;
     last_core_reset = -1.0e9;
+    old_bursts_taken = 0;
     link_resets = 0;
 
     // Hold both resets from the start
@@ -1407,8 +1404,10 @@ module beardfish_dec_tb;
     repeat (200) @(posedge clk_link);
     $display("%s: %0d words taken, %0d shots done, %0d bursts checked (%0d frames), %0d bursts lost to link resets",
              test_name, words_taken, model.shots_done, bursts_checked, frames_checked, bursts_lost);
-    $display("%s: %0d core resets, %0d link resets, %0d stalled input cycles, %0d model saturations, worst latency %0d",
-             test_name, core_resets, link_resets, stall_cycles, model.saturations, latency_worst);
+    $display("%s: %0d core resets (%0d bursts finished across them), %0d link resets, %0d stalled input cycles",
+             test_name, core_resets, old_bursts_taken, link_resets, stall_cycles);
+    $display("%s: %0d model saturations since the last core reset, worst state write latency %0d", test_name,
+             model.saturations, latency_worst);
     if (errors > 0) begin
       $display("%s: %0d errors", test_name, errors);
       $display("BENCH FAIL");

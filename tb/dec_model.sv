@@ -204,21 +204,18 @@ package dec_model_pkg;
         if (framing == 1) begin
           flags[FLAG_SHORT] = 1;
           while (position < shot_length) begin
-            samples[position] = 0;
-            position++;
             fill_length++;
+            store_sample(0);
           end
           word_filled_shot = 1;
           shots_filled++;
           finish_shot();
         end
         start_shot();
-        samples[0] = int'($signed(data));
-        position = 1;
         framing = 1;
+        store_sample(int'($signed(data)));
       end else if (framing == 1) begin
-        samples[position] = int'($signed(data));
-        position++;
+        store_sample(int'($signed(data)));
       end else begin
         if (framing == 2) begin
           flags[FLAG_LONG] = 1;
@@ -230,6 +227,15 @@ package dec_model_pkg;
         word_completed_shot = 1;
         finish_shot();
         framing = 2;
+      end
+    endfunction
+
+    // A channel completes on its own last sample, so run it then
+    function void store_sample(int value);
+      samples[position] = value;
+      position++;
+      if (position % 4 == 0) begin
+        run_channel(position / 4 - 1);
       end
     endfunction
 
@@ -252,9 +258,17 @@ package dec_model_pkg;
       shot_number = shot_count;
       shot_count++;
       shot_length = positions;
+      position = 0;
     endfunction
 
     function void finish_shot();
+      if (shot_index % 8 == 7 && ((shot_index - 7) / 8) % FRAME_ROWS == FRAME_ROWS - 1) begin
+        frames_done++;
+      end
+      shots_done++;
+    endfunction
+
+    function void run_channel(int c);
       longint sum;
       longint fir_out;
       longint value;
@@ -266,74 +280,68 @@ package dec_model_pkg;
       int row;
       int newest;
 
+      // Run the spatial FIR and its scaling
+      sum = 0;
+      for (int k = 0; k < SPATIAL_TAPS; k++) begin
+        if (4 * c + 3 - k >= 0) begin
+          sum += longint'(shot_taps[k]) * longint'(samples[4 * c + 3 - k]);
+        end
+      end
+      fir_out = scale16(sum, shot_fir_shift, saturations);
+
+      // Update the pruned integrators
+      integrator1[c] = wrap(integrator1[c] + fir_out, 22);
+      integrator2[c] = wrap(integrator2[c] + integrator1[c], 22);
+      integrator3[c] = wrap(integrator3[c] + (integrator2[c] >>> 1), 21);
+      if (shot_index % 4 != 3) begin
+        return;
+      end
+
+      // Run the combs on a comb shot
       q = (shot_index - 3) / 4;
-      for (int c = 0; c < channels; c++) begin
-        // Run the spatial FIR and its scaling
-        sum = 0;
-        for (int k = 0; k < SPATIAL_TAPS; k++) begin
-          if (4 * c + 3 - k >= 0) begin
-            sum += longint'(shot_taps[k]) * longint'(samples[4 * c + 3 - k]);
-          end
-        end
-        fir_out = scale16(sum, shot_fir_shift, saturations);
-
-        // Update the pruned integrators
-        integrator1[c] = wrap(integrator1[c] + fir_out, 22);
-        integrator2[c] = wrap(integrator2[c] + integrator1[c], 22);
-        integrator3[c] = wrap(integrator3[c] + (integrator2[c] >>> 1), 21);
-
-        // Run the combs on a comb shot
-        if (shot_index % 4 == 3) begin
-          comb1 = wrap(integrator3[c] - delay1[c], 21);
-          delay1[c] = integrator3[c];
-          comb2 = wrap(comb1 - delay2[c], 21);
-          delay2[c] = comb1;
-          value = wrap(comb2 - delay3[c], 21);
-          delay3[c] = comb2;
-          cic_out = scale16(value, shot_cic_shift, saturations);
-          history[c * COMP_TAPS + q % COMP_TAPS] = int'(cic_out);
-        end
+      comb1 = wrap(integrator3[c] - delay1[c], 21);
+      delay1[c] = integrator3[c];
+      comb2 = wrap(comb1 - delay2[c], 21);
+      delay2[c] = comb1;
+      value = wrap(comb2 - delay3[c], 21);
+      delay3[c] = comb2;
+      cic_out = scale16(value, shot_cic_shift, saturations);
+      history[c * COMP_TAPS + q % COMP_TAPS] = int'(cic_out);
+      if (shot_index % 8 != 7) begin
+        return;
       end
 
-      // Run the compensator pass
-      if (shot_index % 8 == 7) begin
-        m = (q - 1) / 2;
-        row = m % FRAME_ROWS;
-        if (row == 0) begin
-          frame_header = shot_number;
-        end
-        for (int c = 0; c < channels; c++) begin
-          sum = 0;
-          for (int k = 0; k < COMP_TAPS; k++) begin
-            newest = 2 * m + 1 - k;
-            if (newest >= 0) begin
-              sum += longint'(comp_taps[k]) * longint'(history[c * COMP_TAPS + newest % COMP_TAPS]);
-            end
-          end
-          frame_rows[row * channels + c] = int'(scale16(sum, comp_shift, saturations));
-        end
-        if (row == FRAME_ROWS - 1) begin
-          emit_frame(m / FRAME_ROWS);
+      // Run the compensator job
+      m = (q - 1) / 2;
+      row = m % FRAME_ROWS;
+      if (row == 0 && c == 0) begin
+        frame_header = shot_number;
+      end
+      sum = 0;
+      for (int k = 0; k < COMP_TAPS; k++) begin
+        newest = 2 * m + 1 - k;
+        if (newest >= 0) begin
+          sum += longint'(comp_taps[k]) * longint'(history[c * COMP_TAPS + newest % COMP_TAPS]);
         end
       end
-      shots_done++;
+      frame_rows[row * channels + c] = int'(scale16(sum, comp_shift, saturations));
+      if (row == FRAME_ROWS - 1) begin
+        emit_burst(c, m / FRAME_ROWS);
+      end
     endfunction
 
-    // Queue the bursts of a complete frame in channel order
-    function void emit_frame(int frame);
+    // Queue a burst once row 15 of its channel exists, which is when the corner-turn may release it
+    function void emit_burst(int c, int frame);
       dec_burst_t burst;
-      for (int c = 0; c < channels; c++) begin
-        burst.channel = c;
-        burst.header = frame_header;
-        burst.sequence_id = sequence_id;
-        burst.frame = frame;
-        for (int r = 0; r < FRAME_ROWS; r++) begin
-          burst.samples[r] = 16'(frame_rows[r * channels + c]);
-          checksum = checksum * 31 + longint'(frame_rows[r * channels + c]);
-        end
-        bursts.push_back(burst);
+      burst.channel = c;
+      burst.header = frame_header;
+      burst.sequence_id = sequence_id;
+      burst.frame = frame;
+      for (int r = 0; r < FRAME_ROWS; r++) begin
+        burst.samples[r] = 16'(frame_rows[r * channels + c]);
+        checksum = checksum * 31 + longint'(frame_rows[r * channels + c]);
       end
-      frames_done++;
+      bursts.push_back(burst);
     endfunction
 
     function void put_config(bit [15:0] data, bit last);
