@@ -9,8 +9,11 @@ export PDK_ROOT ?= /opt/pdk
 FLOW_SCRIPTS := $(PROJECT_DIR)/flow
 
 # Sources and constraints
-# The file list follows design.json once it exists.
-export VERILOG_FILES ?= $(shell cd $(PROJECT_DIR) && if [ -f design.json ]; then jq -r '.files[]' design.json | sed 's|^|$(PROJECT_DIR)/|'; else ls $(PROJECT_DIR)/rtl/*.sv; fi)
+# The file list follows design.json once it exists. Every $(shell) here is expanded once (:=), because
+# make expands exported variables again for each command it runs.
+ifeq ($(origin VERILOG_FILES),undefined)
+export VERILOG_FILES := $(shell cd $(PROJECT_DIR) && if [ -f design.json ]; then jq -r '.files[]' design.json | sed 's|^|$(PROJECT_DIR)/|'; else ls $(PROJECT_DIR)/rtl/*.sv; fi)
+endif
 export SDC_FILE = $(PROJECT_DIR)/constraints/beardfish_dec.sdc
 export BEARDFISH_SDC = $(SDC_FILE)
 
@@ -24,8 +27,8 @@ CELL_LIST_DIR ?= $(PROJECT_DIR)/build/flow/cells
 ifeq ($(wildcard $(CELL_LIST_DIR)/dont_use.txt),)
   $(error $(CELL_LIST_DIR)/dont_use.txt is missing: run 'make cell-list' in $(PROJECT_DIR))
 endif
-override export DONT_USE_CELLS = $(shell cat $(CELL_LIST_DIR)/dont_use.txt)
-export CTS_BUF_LIST = $(shell cat $(CELL_LIST_DIR)/clock_buffers.txt)
+override export DONT_USE_CELLS := $(shell cat $(CELL_LIST_DIR)/dont_use.txt)
+export CTS_BUF_LIST := $(shell cat $(CELL_LIST_DIR)/clock_buffers.txt)
 
 # SRAM views
 # The Liberty views come from the PDK. The platform's copies give the outputs a max_capacitance of
@@ -48,8 +51,8 @@ export CORE_WIDTH = 2998.08
 export CORE_HEIGHT = 1999.62
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
-export CORE_AREA = $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), $(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
-export DIE_AREA = $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", 2 * $(CORE_MARGIN_X) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), $(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
+export DIE_AREA := $(shell awk 'BEGIN { printf "0 0 %.2f %.2f", 2 * $(CORE_MARGIN_X) + $(CORE_WIDTH), 2 * $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -75,6 +75,8 @@ foreach members $chains {
 set chains $ends_fixed
 
 # Connect scan_in, each flop's Q to the next SCD, and the last Q to scan_out
+# A buffer next to each scan pin carries the chain to and from it, as port buffering does for the other
+# ports, so that repair sees the long wire between the pin and the chain as an inner net.
 proc output_net {inst} {
     set iterm [$inst findITerm Q]
     set net [$iterm getNet]
@@ -84,35 +86,59 @@ proc output_net {inst} {
     }
     return $net
 }
+
+proc pin_buffer {name bterm input_net output_net} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output_net
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {[$core yMax] - 2 * [[$buffer getMaster] getHeight]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set net [$scan_in getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $scan_in connect $net
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $port_net
     }
+    set net [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+    pin_buffer "scan_in_${chain}_buffer" $scan_in $port_net $net
     foreach inst $members {
         [$inst findITerm SCD] connect $net
         set net [output_net $inst]
     }
 
-    # Drop the tie cell that held scan_out low before stitching
+    # Drop the tie cell, and any port buffer behind it, that held scan_out low before stitching
     set old_net [$scan_out getNet]
     $scan_out disconnect
-    if {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
+    while {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
+        set loads 0
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads} break
+        set next_net NULL
         foreach iterm [$old_net getITerms] {
             set driver [$iterm getInst]
-            if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
-                odb::dbInst_destroy $driver
+            if {[regexp {^sg13g2_buf_[0-9]+$} [[$driver getMaster] getName]]} {
+                set next_net [[$driver findITerm A] getNet]
             }
+            odb::dbInst_destroy $driver
         }
-        if {![llength [$old_net getITerms]]} {
-            odb::dbNet_destroy $old_net
-        }
+        odb::dbNet_destroy $old_net
+        set old_net $next_net
     }
-    $scan_out connect $net
+    set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+    $scan_out connect $port_net
+    pin_buffer "scan_out_${chain}_buffer" $scan_out $net $port_net
     puts [format "scan_stitch: chain %d has %d flops, %s to %s" $chain [llength $members] \
         [[lindex $members 0] getName] [[lindex $members end] getName]]
 }
