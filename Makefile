@@ -66,3 +66,57 @@ test-cell-list:
 .PHONY: check-floorplan
 check-floorplan:
 	FLOORPLAN_ODB=$(FLOW_RESULTS)/3_place.odb PROJECT_DIR=$(CURDIR) openroad -exit -no_init scripts/check_floorplan.tcl
+
+# ---------------------------------------------------------------------------
+# Protocol models, sign-off and continuous integration
+# ---------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/beardfish_dec.toml
+CI_BUILD := build/ci
+
+# Model-check the corner-turn release and the FIFO restart (Rumur, outside CI)
+MODEL_BUILD := build/model
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@for name in ctrn fifo; do \
+		echo "model: checking $$name"; \
+		rumur model/$$name.m -o $(MODEL_BUILD)/$$name.c || exit 1; \
+		cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
+		timeout 300 $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
+		status=$$?; \
+		tail -3 $(MODEL_BUILD)/$$name.log; \
+		grep -q "No error found" $(MODEL_BUILD)/$$name.log || { echo "model: $$name failed (exit $$status)"; exit 1; }; \
+	done
+
+# Function checks on the RTL and the testbench
+.PHONY: signoff-function
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_BUILD)/function
+
+# Constraints and taps on the placed database
+.PHONY: signoff-early
+signoff-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# Placed-design timing at both corners with estimated wires
+.PHONY: report-place-timing
+report-place-timing:
+	TIMING_ODB=$(FLOW_RESULTS)/3_place.odb TIMING_SDC=$(FLOW_RESULTS)/3_place.sdc \
+		openroad -exit -no_init scripts/report_timing.tcl | tee $(FLOW_RESULTS)/place_timing.txt
+
+# Everything that CI runs, in order, with a closing count
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in cell-list test-cell-list signoff-function place signoff-early check-floorplan; do \
+		echo "ci: make $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			echo "ci: $$step FAILED"; \
+			failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

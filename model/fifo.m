@@ -226,7 +226,10 @@ begin
   resets_left := resets_left - 1;
   core_offset := 0;
   core_in_reset := true;
-  core_token := !core_token;
+  -- A restart that is still unacknowledged stays pending
+  if core_token = core_ack_seen then
+    core_token := !core_token;
+  endif;
   -- Words of the dropped burst stay in the FIFO
   next_tag := (next_tag + 1) % TAGS;
   published[next_tag] := false;
