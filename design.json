@@ -27,7 +27,7 @@
     "files": ["tb/dec_model.sv", "tb/beardfish_dec_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=small +seed=1",

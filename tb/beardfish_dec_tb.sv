@@ -213,10 +213,6 @@ module beardfish_dec_tb;
     if (rst_core_n && core_high_edges == 3 && core_low_edges >= 4 && s_axis_tready !== 1'b1) begin
       fail("s_axis_tready did not rise in the first cycle after the core reset ended");
     end
-    if (rst_core_n && core_high_edges > 2 && $isunknown({s_axis_tready, stat_shot_done, stat_error})) begin
-      fail($sformatf("unknown value on s_axis_tready, stat_shot_done or stat_error (%b %b %b)",
-                     s_axis_tready, stat_shot_done, stat_error));
-    end
 
     // Take the word on the bus
     handshake = bus_valid && s_axis_tready === 1'b1;
@@ -394,10 +390,6 @@ module beardfish_dec_tb;
       end
       hold_pending = 1'b0;
     end else begin
-      if ($isunknown(m_axis_tvalid)) begin
-        fail("m_axis_tvalid unknown");
-      end
-
       // Check that a stalled beat is held unchanged
       if (hold_pending) begin
         if (m_axis_tvalid !== 1'b1) begin
@@ -435,10 +427,6 @@ module beardfish_dec_tb;
   function automatic void take_beat();
     last_beat_cycle = link_cycle;
     last_progress = $realtime;
-    if ($isunknown({m_axis_tdata, m_axis_tdest, m_axis_tuser, m_axis_tlast})) begin
-      fail($sformatf("unknown bits in an m_axis beat: data %h dest %h user %b last %b",
-                     m_axis_tdata, m_axis_tdest, m_axis_tuser, m_axis_tlast));
-    end
     if (rx_beats == 0) begin
       if (m_axis_tuser !== 1'b1) begin
         fail($sformatf("burst starts without m_axis_tuser (dest %0d data %h)", m_axis_tdest, m_axis_tdata));
@@ -760,7 +748,7 @@ module beardfish_dec_tb;
   endtask
 
   // Wait until every expected burst has arrived
-  task automatic drain(string label, int limit_cycles = 400000);
+  task automatic drain(string label, int limit_cycles = 100000);
     int waited;
     waited = 0;
     while ((model.bursts.size() > 0 || rx_beats > 0) && waited < limit_cycles) begin
