@@ -939,6 +939,10 @@ module beardfish_dec_tb;
     ready_percent = 80;
     gap_percent = 1;
     gap_longest = 8;
+
+    // Stop an odd channel count right after its first pass, so that later passes start at another parity
+    configure(260);
+    run_shots(8);
     configure(256);
     run_shots(120);
 
