@@ -142,12 +142,13 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to
 # The write pointer qualifies each word, so no hold check applies across the FIFO.
 set_false_path -hold -from [get_clocks clk_core] -to $link_data
 
-# Scan hop between the trees in the flow
-if {$mode eq "flow"} {
+# Scan hop between the trees
+if {$mode in {flow func}} {
     set link_scan_inputs [get_pins -quiet -of_objects [all_registers -cells -clock [get_clocks clk_link]] -filter "name == SCD"]
     if {[llength $link_scan_inputs]} {
-        # Chain 7 passes from a clk_core flop into the clk_link flops. That hop only shifts with both clocks
-        # at 40 ns, so its setup gets the crossing bound here while its hold check stays for repair.
+        # Chain 7 passes from a clk_core flop into the clk_link flops. That hop only shifts, with both clocks
+        # at 40 ns, and case analysis on scan_en does not remove the SCD check, so with the functional clocks
+        # its setup gets the crossing bound. Its hold check stays, for repair.
         set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $link_scan_inputs
     }
 }
