@@ -575,7 +575,7 @@ module beardfish_dec_tb;
              loaded ? "words waiting" : quiet ? "nothing waiting" : "words may be waiting");
   endfunction
 
-  // Stimulus helpers
+  // Stimulus
 
   function automatic int draw_gap();
     if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
