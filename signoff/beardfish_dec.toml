@@ -22,3 +22,63 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_en and test_mode are 0 in functional mode"
+
+# Port budgets that the locked limits leave to the project, derived in the specification's
+# section Timing budgets: scan ports get half the period each way, and in shift mode the stream
+# ports keep their functional share (65% and 45%) of the 40 ns tester clock.
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.854]
+output_ns = [0.0, 4.854]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 26.0]
+output_ns = [0.0, 26.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "stat_*"
+modes = ["shift"]
+output_ns = [0.0, 26.0]
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clock, reset and test pins come from the same kind of buffer as the streams
+[[timing.port]]
+name = "clk_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_*"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
