@@ -528,11 +528,14 @@ Floorplan
 
 The core is a rectangle with an aspect ratio of 1.5:1, long side east-west, at 53% utilization, counted as standard-cell and macro area over core area.
 The macro area is 9 x 263,946 um2 = 2,375,515 um2.
-With a final standard-cell area of 0.80 mm2 (estimate, to be replaced by the first full pass), the core is 5.99 mm2, about 2,998 x 1,999 um.
+The plan's estimate of 0.80 mm2 of final standard cells gave a first core of 2,998 x 1,999 um.
+The first placement of the nine-lane design measured 727,402 um2 of standard cells (run trial-9 in runs/), so the core is now (727,402 + 2,375,515) / 0.53 = 5.85 mm2.
+At 1.5:1 on the site and row grid (0.48 x 3.78 um) that is 2,965.44 x 1,976.94 um (6,178 sites by 523 rows).
+The clock tree and repairs will add to the cell area, and the core is derived again from the first routed pass at RTL freeze.
 
 The SRAMs (784.48 x 336.46 um) form a 3 x 3 matrix against the east, north and south core edges, with 40 um between columns.
-The matrix is 2,433 um wide, so a west region of about 525 um remains after a 40 um channel.
-Between the three rows run two logic bands of about 495 um.
+The matrix is 2,433 um wide, so a west region of about 492 um remains after a 40 um channel.
+Between the three rows run two logic bands of about 484 um.
 
 .. list-table:: SRAM matrix (pins face the band whose logic uses them)
    :header-rows: 1

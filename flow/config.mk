@@ -47,8 +47,8 @@ include $(FLOW_SCRIPTS)/synth.mk
 # Floorplan
 # The core is 1.5:1, long side east-west, sized for 53% utilization with the nine SRAMs.
 # Width and height are whole sites (0.48 um) and rows (3.78 um).
-export CORE_WIDTH = 2998.08
-export CORE_HEIGHT = 1999.62
+export CORE_WIDTH = 2965.44
+export CORE_HEIGHT = 1976.94
 export CORE_MARGIN_X = 10.08
 export CORE_MARGIN_Y = 11.34
 export CORE_AREA := $(shell awk 'BEGIN { printf "%.2f %.2f %.2f %.2f", $(CORE_MARGIN_X), $(CORE_MARGIN_Y), $(CORE_MARGIN_X) + $(CORE_WIDTH), $(CORE_MARGIN_Y) + $(CORE_HEIGHT) }')
