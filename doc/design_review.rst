@@ -86,7 +86,7 @@ Limits, errors and mode changes
      - A rule against every drive-1 cell on clock nets would reject the clock gates.
      - low
      - The rule names sg13g2_buf_1 and sg13g2_inv_1 only.
-     - the cell-list script and the clock-net check of the flow
+     - ``make test-cell-list``; the clock-net check of the final netlist is not written yet
 
 Budgets
 -------
@@ -114,7 +114,7 @@ Budgets
      - 0.70 mm2 of final standard cells leaves 8 to 9 um2 per cell besides the flops, less than the arithmetic needs.
      - medium
      - The estimate is 0.80 mm2, and the core is derived again from the first full pass at RTL freeze.
-     - first synthesis (runs/)
+     - trial placement record (runs/trial_place.rst): 727,402 um2 of standard cells at placement with nine lanes, and the core derived again from it
 
 Second reading
 --------------
