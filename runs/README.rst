@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one flow run of the full-size design.
+Slack is at the slow corner (1.08 V, 125 C) with 5% derates and 3% setup uncertainty, and hold at the worse of the two corners.
+Before the clock tree the clocks are ideal and wires are estimated from placement, so hold figures there are not meaningful for the SRAM inputs, which rely on the early SRAM clock.
+Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - trial-10
+     - 11b1ced (RTL), N_LANES = 10
+     - detailed placement
+     - +0.107
+     - 0.000
+     - -0.700 (ideal clocks)
+     - not routed
+     - not routed
+     - 784,933
+     - trial_place.rst
+   * - trial-9
+     - b0bf8e8 (RTL), N_LANES = 9
+     - detailed placement
+     - +0.386
+     - 0.000
+     - -0.690 (ideal clocks)
+     - not routed
+     - not routed
+     - 727,402
+     - trial_place.rst
+   * - place-193e379
+     - 193e379, N_LANES = 9, core 2,965.44 x 1,976.94 um
+     - detailed placement (the CI flow, eight threads, 7 minutes with the function checks)
+     - +0.377
+     - 0.000
+     - -0.699 (ideal clocks)
+     - not routed
+     - not routed
+     - 727,204
+     - place_193e379.rst
