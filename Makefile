@@ -92,7 +92,7 @@ model:
 # Function checks on the RTL and the testbench
 .PHONY: signoff-function
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_BUILD)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_BUILD)/function
 
 # Constraints and taps on the placed database
 .PHONY: signoff-early
