@@ -23,13 +23,18 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
 	$(if $(FLOW_RTL),VERILOG_FILES="$(abspath $(wildcard $(FLOW_RTL)))")
 
-# Stage results and the project files that feed them beyond what the flow tracks.
-# A newer input removes the result, so the flow restarts from that stage.
+# Stage results and the project files that feed them.
+# A stage is redone when the content of its inputs changes, not their dates (scripts/flow_stamps.sh).
+comma := ,
+empty :=
+space := $(empty) $(empty)
+RTL_FILES := $(shell jq -r '.files[]' design.json)
 FLOW_INPUTS = \
-	1_1_yosys_canonicalize.rtlil:flow/synth.mk,$(CELL_LIST)/dont_use.txt \
+	1_1_yosys_canonicalize.rtlil:design.json,$(subst $(space),$(comma),$(RTL_FILES)),constraints/beardfish_dec.sdc,flow/synth.mk,$(CELL_LIST)/dont_use.txt \
 	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/floorplan.tcl \
-	3_3_place_gp.odb:flow/scan_stitch.tcl
+	3_3_place_gp.odb:flow/scan_stitch.tcl \
+	4_1_cts.odb:flow/cts.mk,flow/sram_clock.tcl,flow/cts.tcl
 
 .PHONY: cell-list
 cell-list: $(CELL_LIST)/dont_use.txt
@@ -39,20 +44,12 @@ $(CELL_LIST)/dont_use.txt: scripts/cell_list.tcl $(wildcard $(STDCELL_VIEWS)/lib
 
 .PHONY: flow-inputs
 flow-inputs: $(CELL_LIST)/dont_use.txt
-	@mkdir -p $(FLOW_RESULTS)
-	@for rule in $(FLOW_INPUTS); do \
-		result=$(FLOW_RESULTS)/$${rule%%:*}; \
-		for input in $$(echo $${rule#*:} | tr , ' '); do \
-			if [ -e $$result ] && [ $$input -nt $$result ]; then \
-				echo "flow: $$input changed, rebuilding from $$(basename $$result)"; \
-				rm -f $$result; \
-			fi; \
-		done; \
-	done
+	@sh scripts/flow_stamps.sh check $(FLOW_RESULTS) $(FLOW_INPUTS)
 
-.PHONY: synth floorplan place
-synth floorplan place: flow-inputs
+.PHONY: synth floorplan place cts
+synth floorplan place cts: flow-inputs
 	$(ORFS) $@
+	@sh scripts/flow_stamps.sh commit $(FLOW_RESULTS) $(FLOW_INPUTS)
 
 # The good run must pass and every bad input under tests/cases/cell_list must stop the script.
 .PHONY: test-cell-list

@@ -67,3 +67,6 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
+
+# Clock tree
+include $(FLOW_SCRIPTS)/cts.mk
