@@ -1,0 +1,56 @@
+#!/bin/sh
+# Flow stage stamps by content
+#
+# Usage: flow_stamps.sh check|commit RESULTS_DIR RULE...
+# Each RULE is RESULT:INPUT,INPUT,... in stage order. check: a stage whose inputs hash as they did
+# when its result was made keeps its result; the first stage whose inputs changed loses its result
+# and so do all later ones, so the flow restarts there. The kept results are then touched in their
+# own order, so that make's date checks do not rebuild them after a checkout. commit: after the
+# flow, records the hashes of the stages whose results now exist.
+set -eu
+
+mode=$1
+results=$2
+shift 2
+mkdir -p "$results/stamps"
+
+stale=0
+for rule in "$@"; do
+  result=$results/${rule%%:*}
+  name=$(basename "$result")
+  stamp=$results/stamps/$name.sha1
+  inputs=$(echo "${rule#*:}" | tr , ' ')
+  for input in $inputs; do
+    if [ ! -e "$input" ]; then
+      echo "flow_stamps: input $input of $name is missing"
+      exit 1
+    fi
+  done
+  digest=$(cat $inputs | sha1sum | cut -d' ' -f1)
+
+  if [ "$mode" = commit ]; then
+    if [ -e "$result" ]; then
+      echo "$digest" > "$stamp"
+    fi
+    continue
+  fi
+
+  if [ "$stale" -eq 0 ] && [ -e "$result" ] && [ -e "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
+    echo "flow_stamps: $name is current"
+  else
+    stale=1
+  fi
+  if [ "$stale" -eq 1 ] && [ -e "$result" ]; then
+    echo "flow_stamps: removing $name, its inputs or an earlier stage changed"
+    rm -f "$result" "$stamp"
+  fi
+done
+
+# Refresh the kept results in their own order
+if [ "$mode" = check ]; then
+  ls -tr "$results" | while read -r file; do
+    if [ -f "$results/$file" ]; then
+      touch "$results/$file"
+    fi
+  done
+fi
