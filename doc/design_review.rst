@@ -141,7 +141,7 @@ Second reading
    * - R3
      - With the corner-turn full, channel j's history write waits, but the samples completing channels j+1 and j+2 were already accepted, and the draining pipeline had nowhere to keep them.
      - high
-     - On a comb shot, the sample completing channel j waits in the broadcast register until the running pass has read channel j's history.
+     - On a comb shot, ``s_axis_tready`` falls before the sample that completes channel j is taken, until the running pass has read channel j's history, so nothing after the input waits.
      - ``test=backpressure``
    * - R4
      - A change of P waited for the end of the running compensator pass, which depends on N_LANES and link stalls, so shots of the new length were processed with the old P.
