@@ -33,7 +33,8 @@ FLOW_INPUTS = \
 	1_1_yosys_canonicalize.rtlil:design.json,$(subst $(space),$(comma),$(RTL_FILES)),constraints/beardfish_dec.sdc,flow/synth.mk,$(CELL_LIST)/dont_use.txt \
 	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/floorplan.tcl \
-	3_3_place_gp.odb:flow/scan_stitch.tcl
+	3_3_place_gp.odb:flow/scan_stitch.tcl \
+	4_1_cts.odb:flow/cts.mk,flow/sram_clock.tcl,flow/cts.tcl
 
 .PHONY: cell-list
 cell-list: $(CELL_LIST)/dont_use.txt
@@ -45,8 +46,8 @@ $(CELL_LIST)/dont_use.txt: scripts/cell_list.tcl $(wildcard $(STDCELL_VIEWS)/lib
 flow-inputs: $(CELL_LIST)/dont_use.txt
 	@sh scripts/flow_stamps.sh check $(FLOW_RESULTS) $(FLOW_INPUTS)
 
-.PHONY: synth floorplan place
-synth floorplan place: flow-inputs
+.PHONY: synth floorplan place cts
+synth floorplan place cts: flow-inputs
 	$(ORFS) $@
 	@sh scripts/flow_stamps.sh commit $(FLOW_RESULTS) $(FLOW_INPUTS)
 
