@@ -6,8 +6,10 @@ synth = "build/flow/results/ihp-sg13g2/beardfish_dec/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/beardfish_dec/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/beardfish_dec/base/6_final.gds"
 
+# The kit's own SRAM Liberty: the flow platform's copy gives the outputs a max_capacitance of 6.4e-14 pF
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[mode]]
 name = "func"
