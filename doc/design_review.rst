@@ -109,7 +109,7 @@ Budgets
      - The SRAM inputs need 0.9 to 1.05 ns of hold at the slow corner against about 0.3 ns of clock-to-output, which would take the whole 8% hold-buffer share in buffers.
      - medium
      - All nine SRAM clock pins sit on an early branch of the core tree, at least 0.8 ns ahead of their flops.
-     - not yet run: needs the clock tree
+     - clock-tree run cts-995840b (runs/): SRAM clocks 1.8 to 2.5 ns early at the slow corner, 2,140 hold buffers (1.86% of cell area); hold at both corners after extraction is not run yet
    * - B3
      - 0.70 mm2 of final standard cells leaves 8 to 9 um2 per cell besides the flops, less than the arithmetic needs.
      - medium

@@ -49,3 +49,13 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - not routed
      - 727,204
      - place_193e379.rst
+   * - cts-995840b
+     - 995840b, N_LANES = 9
+     - clock tree, setup and hold repair
+     - -0.129 (+0.142 before hold repair)
+     - -0.530
+     - +0.050 in repair, -0.020 in the project's report
+     - not routed
+     - not routed
+     - 837,000
+     - cts_995840b.rst
