@@ -59,3 +59,13 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - not routed
      - 837,000
      - cts_995840b.rst
+   * - route-80436c9
+     - 80436c9, N_LANES = 9
+     - detailed routing, fill, GDS (no sign-off run)
+     - +0.80 (flow's final report)
+     - 0.00
+     - -0.02 (flow's final report)
+     - 0
+     - 0 (router)
+     - not read
+     - route_80436c9.rst

@@ -13,9 +13,14 @@ read_liberty -corner fast $pdk/sg13g2_sram/lib/${sram}_fast_1p32V_m55C.lib
 read_db $odb
 read_sdc $sdc
 
-# Estimate wires from placement
+# Estimate wires from placement, or extract them from a routed database
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_EXTRACT)]} {
+    set_propagated_clock [all_clocks]
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} else {
+    estimate_parasitics -placement
+}
 
 # Summarize, then show the worst paths
 puts "timing: [file tail $odb]"

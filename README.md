@@ -8,7 +8,7 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 
 The block is **not signed off**.
 It has a full-size RTL that passes its testbench and mutants, a placed database that meets setup timing with estimated wires, and a clock tree with an early SRAM branch that misses setup by 0.129 ns after hold repair.
-Routing, the GDS and the whole sign-off run are still open.
+A first routed pass has no router or antenna violations and a GDS, but the whole sign-off run has not been made.
 
 ## Targets and results
 
@@ -17,7 +17,7 @@ Placement figures use wires estimated from placement and ideal clocks, so they a
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| core clock | 9.708 ns at slow, 1.08 V, 125 C | WNS +0.377 ns, TNS 0 at placement; -0.129 ns, TNS -0.530 ns after the clock tree and hold repair | place-193e379, 193e379; cts-995840b |
+| core clock | 9.708 ns at slow, 1.08 V, 125 C | WNS +0.377 ns at placement; -0.129 ns after the clock tree and hold repair; +0.80 ns after routing in the flow's own report (not sign-off) | place-193e379; cts-995840b; route-80436c9 |
 | link clock | 16 ns, asynchronous | constrained, crossings bounded; not timed after routing | early sign-off, 193e379 |
 | size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,432 cells, 34,283 without ABC buffers | trial-9, b0bf8e8 |
 | memories | nine 1024x64 SRAMs | nine, placed as planned | place-193e379 |
@@ -30,7 +30,7 @@ Placement figures use wires estimated from placement and ideal clocks, so they a
 | stream budgets | 6.3 ns and 7.2 ns | in the SDC, early sign-off sdc 23 of 23 | place-193e379 |
 | cell list | no excluded cell | list derived at build time and bound to synthesis and repair; final netlist not checked yet | open |
 | hold buffers | under 8% of cell area | 2,140 buffers, 1.86% of cell area after the clock tree | cts-995840b, 995840b |
-| transition, fanout | 1.5 ns, 20 | not measured after routing | open |
+| transition, fanout | 1.5 ns, 20 | 15 slew misses of up to 0.06 ns in the flow's final report | route-80436c9 |
 | static IR drop | within 3% per rail | not run | open |
 | testbench | self-checking, from the specification | 11 of 11 runs pass | signoff bench, 32777f1 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20; survivors listed below | signoff mutants, 32777f1 |
@@ -45,7 +45,7 @@ Closed:
 
 Open:
 - Setup after the clock tree: -0.129 ns inside compensator lane 0, where a gated launch clock arrives 0.71 ns after the ungated capture clock (runs/cts_995840b.rst).
-- Routing, GDS and a whole sign-off run in both modes.
+- A whole sign-off run in both modes on the routed database, an ECO stage for the last hold and slew misses, and RTL freeze.
 - The project's own scripts for the final netlist: excluded cells and drive-1 clock buffers, hold-buffer share, clock-gating coverage, skew per clock, scan shift simulation and the four-state reset simulation.
 - Coverage is not yet measured (due from RTL freeze), and RTL freeze is not declared.
 - Three mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, the first stage of `u_rst_sync_fifo` stuck at 1, and `u_cic.ram_read` without reset. Each shifts an internal reset by about a cycle or drives a read that nothing uses, and no port-level test has caught them yet.
