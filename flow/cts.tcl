@@ -81,7 +81,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # Report the SRAM clock lead at the slow corner
-# The flops' mean arrival comes from the sign-off helper, the SRAM pin's from its launch path.
+# The flops' mean arrival comes from mean_clock_arrival of the sign-off SDC procedures, the SRAM pin's from its launch path.
 proc launch_latency {pin} {
     sta::redirect_string_begin
     report_checks -from $pin -path_delay max -corner slow -format full
