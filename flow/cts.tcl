@@ -84,49 +84,79 @@ estimate_parasitics -placement
 # Give far clock sinks a buffer of their own
 # Some tree nets reach flops and clock gates several hundred um from their driver, and those clock pins
 # then see up to 229 ps of slew at the typical corner, where the limit is 150 ps. On every net of the
-# tree, the flops and gates beyond 150 um of the driver get a buffer of their own at their centre; the
-# tree's own buffers stay where the tree builder put them.
+# tree, the flops and gates beyond 150 um of the driver are gathered into groups of at most eight
+# within 80 um of the group's farthest member, and each group gets a buffer at its centre. One buffer
+# for all far sinks of a net, as first tried, sat between groups and left a 745 um net. The tree's own
+# buffers stay where the tree builder put them.
 set far_limit [ord::microns_to_dbu 150.0]
+set group_radius [ord::microns_to_dbu 80.0]
 set split_count 0
-# Repeat on the new nets, whose own sinks may still lie far apart
-for {set pass 0} {$pass < 3} {incr pass} {
-    set before_pass $split_count
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [string match sram_clock* [$net getName]]} continue
-        set driver ""
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
+set split_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match sram_clock* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} continue
+    lassign [$driver getAvgXY] -> driver_x driver_y
+
+    # Collect the far flops and gates with their distance from the driver
+    set far {}
+    foreach iterm $loads {
+        if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [$iterm getAvgXY] -> x y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance > $far_limit} {
+            lappend far [list $iterm $x $y $distance]
+        }
+    }
+    if {![llength $far]} continue
+    incr split_nets
+
+    # Group from the farthest sink inward
+    set far [lsort -integer -decreasing -index 3 $far]
+    while {[llength $far]} {
+        lassign [lindex $far 0] -> seed_x seed_y
+        set near_seed {}
+        foreach entry $far {
+            lassign $entry -> x y
+            lappend near_seed [list {*}$entry [expr {abs($x - $seed_x) + abs($y - $seed_y)}]]
+        }
+        set near_seed [lsort -integer -index 4 $near_seed]
+        set group {}
+        set rest {}
+        foreach entry $near_seed {
+            if {[llength $group] < 8 && [lindex $entry 4] <= $group_radius} {
+                lappend group $entry
             } else {
-                lappend loads $iterm
+                lappend rest [lrange $entry 0 3]
             }
         }
-        if {$driver eq "" || [llength $loads] < 2} continue
-        lassign [$driver getAvgXY] -> driver_x driver_y
-        set far {}
+        set far [lsort -integer -decreasing -index 3 $rest]
+
         set sum_x 0
         set sum_y 0
-        foreach iterm $loads {
-            if {[regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} continue
-            lassign [$iterm getAvgXY] -> x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
-                lappend far $iterm
-                incr sum_x $x
-                incr sum_y $y
-            }
+        foreach entry $group {
+            incr sum_x [lindex $entry 1]
+            incr sum_y [lindex $entry 2]
         }
-        if {![llength $far]} continue
-        set output [clock_buffer clock_split_$split_count sg13g2_buf_4 [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}] $net]
-        foreach iterm $far {
+        set master [expr {[llength $group] > 3 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        set output [clock_buffer clock_split_$split_count $master [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}] $net]
+        foreach entry $group {
+            set iterm [lindex $entry 0]
             $iterm disconnect
             $iterm connect $output
         }
         incr split_count
     }
-    if {$split_count == $before_pass} break
 }
-puts "cts: buffered the far sinks of $split_count clock nets"
+puts "cts: $split_count buffers for the far sinks of $split_nets clock nets"
 estimate_parasitics -placement
 
 # Report the SRAM clock lead at the slow corner
