@@ -74,7 +74,7 @@ ORFS_FINAL = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 eco:
 	rm -rf $(FINAL_RESULTS)
 	mkdir -p $(FINAL_RESULTS)
-	ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_RESULTS) $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_SOURCE_DIR=$(CURDIR)/$(FLOW_RESULTS) ECO_SCRIPTS_DIR=$(CURDIR)/flow $(ORFS_FINAL) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	test -s $(FINAL_RESULTS)/6_1_fill.odb
 	$(ORFS_FINAL) do-6_report do-klayout_tech do-klayout do-gds-merged
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc

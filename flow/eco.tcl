@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+source $::env(ECO_SCRIPTS_DIR)/clock_balance.tcl
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
@@ -55,7 +56,7 @@ set block [ord::get_db_block]
 set resized 0
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]]} continue
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match clock_balance_* [$inst getName]]} continue
     set net [[$inst findITerm X] getNet]
     if {$net eq "NULL"} continue
     set box [$net getTermBBox]
@@ -92,10 +93,18 @@ puts "eco: [dict size $touched] nets to route again"
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-if {[repair_antennas]} {
+
+# Repair antennas until the router leaves none
+# One round left a Metal3 antenna at ratio 407 after the second detailed route, so rounds repeat.
+set antenna_round 0
+while {[check_antennas] && $antenna_round < 4} {
+    repair_antennas
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+    incr antenna_round
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]} {
+    utl::warn FLW 951 "Antenna violations remain after $antenna_round repair rounds."
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
