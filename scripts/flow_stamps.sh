@@ -15,6 +15,7 @@ shift 2
 mkdir -p "$results/stamps"
 
 stale=0
+first_stale=
 for rule in "$@"; do
   result=$results/${rule%%:*}
   name=$(basename "$result")
@@ -40,11 +41,26 @@ for rule in "$@"; do
   else
     stale=1
   fi
+  if [ "$stale" -eq 1 ] && [ -z "$first_stale" ]; then
+    first_stale=$name
+  fi
   if [ "$stale" -eq 1 ] && [ -e "$result" ]; then
     echo "flow_stamps: removing $name, its inputs or an earlier stage changed"
     rm -f "$result" "$stamp"
   fi
 done
+
+# Remove every later result too
+# Results that no rule names (the stage copies, routing, the final database) would otherwise be kept
+# and refreshed below, and make would take them as current.
+if [ "$mode" = check ] && [ -n "$first_stale" ]; then
+  for file in $(ls "$results" | grep '^[0-9]' | LC_ALL=C sort); do
+    if [ "$(printf '%s\n%s\n' "$first_stale" "$file" | LC_ALL=C sort | head -n 1)" = "$first_stale" ]; then
+      echo "flow_stamps: removing $file, after $first_stale"
+      rm -f "$results/$file"
+    fi
+  done
+fi
 
 # Refresh the kept results in stage order
 # Each result gets its own second, counted back from now: touched in one go, many would share a clock
