@@ -1,16 +1,19 @@
 # Clock branch balance on the routed database
 
 # Whole clock-gate branches of clk_core can arrive well ahead of the other flops once the wires are
-# extracted, because the tree builder balanced them on estimated wires. Each branch whose flops arrive
-# more than balance_early ns ahead of the flops' median at the slow corner gets drive-2 buffers in
-# front of its root, one a round, until it is within that margin. Branches are first whole clock gates
-# with everything behind them, then the leaf nets, since a large gate's leaves can still arrive apart.
-# The new buffers' nets carry no extracted wire, so each round times them as pin loads only. Late
-# branches are left alone.
-set balance_early 0.20
+# extracted, because the tree builder balanced them on estimated wires. Every branch with a flop more
+# than balance_window ns ahead of the latest flop at the slow corner gets drive-2 buffers in front of
+# its root, one a round, while its own latest flop stays balance_step ns clear of that latest arrival.
+# Branches are first whole clock gates with everything behind them, then the leaf nets, since a large
+# gate's leaves can still arrive apart. The window leaves 45 ps of the project's 0.485 ns skew bound
+# for the wires of the new nets, which carry no extracted wire here and are timed as pin loads only.
+# Late branches are left alone.
+set balance_window 0.44
+set balance_step 0.10
 set balance_rounds 6
 set balance_master [[ord::get_db] findMaster sg13g2_buf_2]
 set balance_count 0
+set latest ""
 
 # Find the root of a flop's branch: its clock gate, else the buffer that drives its clock pin
 proc branch_root {iterm level} {
@@ -58,12 +61,15 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     }
     set arrivals [lsort -real $arrivals]
     set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    if {$latest eq ""} {
+        set latest [lindex $arrivals end]
+    }
 
     # Put one buffer in front of each branch that is still early
     set added 0
     dict for {root times} $branches {
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        if {$mean >= $median - $balance_early} continue
+        set earliest [tcl::mathfunc::min {*}$times]
+        if {$earliest >= $latest - $balance_window || [tcl::mathfunc::max {*}$times] > $latest - $balance_step} continue
         set inst [$root getInst]
         set input_net [$root getNet]
         set buffer [odb::dbInst_create $block $balance_master clock_balance_$balance_count]
@@ -78,7 +84,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         incr balance_count
         incr added
     }
-    puts [format "eco: balance by %s, round %d, flops' median arrival %.3f ns, %d branches delayed" $level $round $median $added]
+    puts [format "eco: balance by %s, round %d, flops' arrival %.3f to %.3f ns, median %.3f ns, %d branches delayed" $level $round [lindex $arrivals 0] [lindex $arrivals end] $median $added]
     if {!$added} break
 }
 }

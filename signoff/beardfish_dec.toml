@@ -4,10 +4,15 @@ design = "design.json"
 # Tool time-outs three times the default, for the layout deck checks on 6 mm2
 patience = 3
 
+# Flow variants: make builds base and repairs it into eco; -D reads another pair
+[vars]
+flow = "base"
+final = "eco"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/beardfish_dec/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/beardfish_dec/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/beardfish_dec/eco/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/beardfish_dec/$flow/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/beardfish_dec/$final/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/beardfish_dec/$final/6_final.gds"
 
 # The kit's own SRAM Liberty: the flow platform's copy gives the outputs a max_capacitance of 6.4e-14 pF
 [[macro]]
