@@ -434,6 +434,11 @@ Flops and clock gates more than 150 um from the buffer that drives them are gath
 A single buffer for all far sinks of a net can sit between two groups and leave a long net again, so the groups are formed first.
 The constraints are read again with the tree built, so that the port budgets count from the flops' mean clock arrival.
 
+The tree builder balances the gated branches on estimated wires, and once the wires are extracted whole branches can arrive up to 0.5 ns apart.
+The routed-database repair therefore delays the early ones: every clock-gate branch, and then every leaf net, that has a flop more than 0.44 ns ahead of the latest flop at the slow corner gets drive-2 buffers in front of its root until it is inside that window.
+That keeps the clk_core spread under 5% of the period (0.485 ns), which the project's final check holds it to, and leaves 45 ps for the wires of the new nets.
+Late branches are not sped up, and the hold and setup repair that follows sees the new arrivals.
+
 Resets
 ------
 
