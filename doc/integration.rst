@@ -39,7 +39,7 @@ Clocks and resets
 
 ``clk_core`` (9.708 ns) and ``clk_link`` (16 ns) are asynchronous to each other.
 In shift mode both carry the 40 ns tester clock.
-The SRAM clock pins sit on an early branch of the core tree, about 1.2 to 1.9 ns after the ``clk_core`` pin at the slow corner, and the flops about 3.2 to 3.9 ns after it.
+The SRAM clock pins sit on an early branch of the core tree, about 1.2 to 1.9 ns after the ``clk_core`` pin at the slow corner, and the flops 3.3 to 3.7 ns after it (run final-2612f55).
 Port timing in the SDC is referred to the flops' mean clock arrival, so the chip's clock must reach the ``clk_core`` and ``clk_link`` pins with the insertion delay of the chip's own tree and no more.
 
 Each reset is active low and asserted asynchronously.

@@ -109,3 +109,33 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 (router)
      - 849,960
      - clock_slew_642d808.rst
+   * - final-642d808
+     - 642d808 (clock tree), RTL dfbf4fe (variants base3, eco3)
+     - routed, repaired, GDS; whole sign-off run
+     - +0.459 (sign-off)
+     - 0.00
+     - +0.041 (sign-off)
+     - 0
+     - running at this commit
+     - 849,960
+     - final_2612f55.rst
+   * - eco4
+     - c4eab13 (clock tree), a9ef2e3 (repair), RTL dfbf4fe
+     - routed, repaired, GDS; sign-off clocks, slack, electrical, antenna and placement only
+     - +0.528 (sign-off)
+     - 0.00
+     - +0.044 (sign-off)
+     - 0
+     - 0 (router)
+     - 848,972
+     - final_2612f55.rst
+   * - final-2612f55
+     - 2612f55 (flow), RTL dfbf4fe (variants base4, eco5)
+     - routed, repaired, GDS; whole sign-off run
+     - +0.372 (sign-off); +0.69 (flow)
+     - 0.00
+     - +0.017 (sign-off)
+     - 0
+     - running at this commit
+     - 849,803
+     - final_2612f55.rst
