@@ -84,7 +84,7 @@ The branch balance costs 0.16 ns of setup slack and leaves hold at +0.017 ns, th
 Sign-off
 --------
 
-``signoff run signoff/beardfish_dec.toml -D flow=base4 -D final=eco5 --record`` ran every check in both modes at commit 45f8eb1.
+``signoff run signoff/beardfish_dec.toml -D flow=base4 -D final=eco5 --record`` started every check in both modes at commit 45f8eb1.
 
 .. code-block:: text
 
@@ -93,9 +93,26 @@ Sign-off
    PASS  clocks       16 of 16 items passed
    PASS  exceptions, sdc, grid, routing, macros, lvs, ir, gatesim, mutants, rtl
 
-DRC, and the goals and record checks after it, were still running when this record was written.
+The worst paths of the run:
 
-The whole run on the database before these fixes (final-642d808, eco3) had passed the same checks but two: antenna (``net22959``, ratio 406.79) and clocks (the five pins above, on the pending list then).
+.. code-block:: text
+
+   setup, func, slow:  u_array.g_comp[0].slot[1] -> u_array.g_comp[0].u_lane.partial_high[22]   +0.3719 ns
+   setup, func, slow:  u_ingress.bcast_sample[3] -> u_array.g_fir[5].u_lane.partial_low[22]      +0.4435 ns
+   recovery, slow:     u_rst_sync_core.u_rst_sync_stage2 -> u_ingress.context_trigger[1]/RESET_B +4.7677 ns
+   hold, fast, both modes: u_comp.g_queue[0].entry_index -> u_rst_sync_core.u_rst_sync_stage2 (scan data) +0.0170 ns
+   hold, slow, both modes: the same path                                                      +0.1158 ns
+
+DRC had not ended when the run was stopped, so the run has no verdict and runs/signoff.csv is not written.
+Of the kit deck's runs, the main tables (front end, back end, wells) and five of the six further decks finished with no marker (front, back, wells, extra0 to extra3 and extra5: 0 items).
+extra0, which holds the NWell rules, took 3 h 25 min.
+The sixth further deck, which the command runs flat on one thread with the latch-up rules LU.c and LU.c1 alone, was still running after 3 h 50 min here and after 5 h 40 min in the whole run on eco3 (below), against the command's time-out of 9 h (patience = 3).
+The goals and record checks come after DRC and did not run.
+
+The whole run on the database before these fixes (final-642d808, eco3, started with ``--record`` before this one) had passed the same checks but two: antenna (``net22959``, ratio 406.79) and clocks (the five pins above, on the pending list then).
+Its DRC decks ended the same way: all but the latch-up deck finished with no marker, and that deck had not ended after 5 h 40 min.
+
+A clean clone of commit d6590a2, built by ``make cell-list cts route finish eco`` in a folder of its own, gave a final DEF and netlist equal to those of eco5 (the synthesized netlist differs only in its source paths), so the database of this run rebuilds from the committed files.
 
 Own checks on eco5: ``make check-final`` 18 of 18 items, ``make scan-shift-sim`` and ``make reset-x-sim`` pass on the final netlist, ``make check-floorplan`` 114 of 114 items on the placed database of base4, ``make test-final-checks`` 15 of 15 and ``make test-netlist-sim`` 9 of 9 bad inputs rejected, ``make check-power-sources`` finds the committed feed points unchanged, and ``make views`` wrote the GDS, abstract LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC.
 

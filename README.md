@@ -6,8 +6,8 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 
 ![Routed layout, run final-2612f55](runs/final.png)
 
-The block is **not signed off** yet.
-The whole sign-off run final-2612f55 on the rebuilt and repaired database has passed every check that has finished; the kit's DRC decks, and the goals and record checks after them, were still running at this commit.
+The block is **not signed off**.
+The whole sign-off run final-2612f55 on the rebuilt and repaired database passed every check that finished, DRC decks included, but one DRC deck (the latch-up rules, run flat on one thread) had not ended after 3 h 50 min, so the run has no verdict; the goals and record checks after it did not run.
 The project's own checks pass on the same database.
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
 
@@ -38,7 +38,7 @@ Timing is sign-off's, with parasitics extracted from the routed database, 5% der
 | transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-2612f55 |
 | clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-2612f55 |
 | static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-2612f55 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC still running at this commit | final-2612f55 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC: the main deck's front-end, back-end and well tables and five of the six further decks finished with no marker; the latch-up deck had not ended (3 h 50 min; 5 h 40 min in run final-642d808) | final-2612f55 |
 | testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22) | final-2612f55 |
 | coverage | 90% lines and branches | 100% lines, 99.59% branches | final-2612f55 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-2612f55 |
@@ -50,11 +50,12 @@ Closed:
 - Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 11 runs; Rumur models of the corner-turn release and the FIFO restart (`make model`).
 - The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, a clock tree with an early SRAM branch and grouped buffers for far sinks, routing, fill, and a routed-database repair stage (`make eco`) that balances the clk_core branches and repairs slew, fanout, hold and antennas.
 - The hand-off views (`make views`), written from the final database.
+- Rebuild from the committed files: a clean clone built with `make cell-list cts route finish eco` gave a final DEF and netlist equal to those of run final-2612f55.
 - The project's own checks on the final database and netlist, each seen to fail on its bad inputs (`make test-cell-list`, `make test-final-checks`, `make test-netlist-sim`).
 - In the whole sign-off run final-2612f55: function, logic, equivalence, crossings, layout, antennas, grid, power and drop, timing at every corner and mode, clocks, electrical rules and LVS.
 
 Open:
-- DRC of run final-2612f55, and the goals and record checks that follow it; runs/signoff.csv is written only when that run ends.
+- The latch-up deck of DRC in run final-2612f55, and the goals and record checks that follow it; runs/signoff.csv is written only when a whole run ends. The deck runs for more than five hours on this die, so a whole run needs a session of its own on the final database.
 - The outline is not in the locked limits, which have no outline entry; the frozen outline is held by goals in signoff/beardfish_dec.toml and by `make check-final`.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
 - 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
@@ -71,11 +72,12 @@ CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
 It takes several hours, most of them in the DRC deck.
+The flow builds the variants base and eco in build/flow, which the sign-off configuration reads; `-D flow=NAME -D final=NAME` makes it read another pair, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to that stage, in build/flow; a stage is redone when its inputs' content changes |
-| `make eco` | repair of the routed database, its final report and GDS (variant eco) |
+| `make eco` | balance of the clk_core branches and repair of the routed database, its final report and GDS (variant eco) |
 | `make views` | GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC in build/views |
 | `make check-final` | excluded cells, hold-buffer share, outline, clock gating, skew and SRAM clock lead on the final database |
 | `make scan-shift-sim`, `make reset-x-sim` | scan flush through every chain, and the four-state reset simulation |
