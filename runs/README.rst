@@ -116,7 +116,7 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0.00
      - +0.041 (sign-off)
      - 0
-     - 0 markers in all decks but the latch-up deck, unfinished after 5 h 40 min
+     - 0 markers in all decks but the latch-up deck, unfinished after 5 h 26 min
      - 849,960
      - final_2612f55.rst
    * - eco4
@@ -136,6 +136,6 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0.00
      - +0.017 (sign-off)
      - 0
-     - 0 markers in all decks but the latch-up deck, unfinished after 3 h 50 min
+     - 0 markers in all decks but the latch-up deck, unfinished after 3 h 58 min
      - 849,803
      - final_2612f55.rst

@@ -106,11 +106,11 @@ The worst paths of the run:
 DRC had not ended when the run was stopped, so the run has no verdict and runs/signoff.csv is not written.
 Of the kit deck's runs, the main tables (front end, back end, wells) and five of the six further decks finished with no marker (front, back, wells, extra0 to extra3 and extra5: 0 items).
 extra0, which holds the NWell rules, took 3 h 25 min.
-The sixth further deck, which the command runs flat on one thread with the latch-up rules LU.c and LU.c1 alone, was still running after 3 h 50 min here and after 5 h 40 min in the whole run on eco3 (below), against the command's time-out of 9 h (patience = 3).
+The sixth further deck, which the command runs flat on one thread with the latch-up rules LU.c and LU.c1 alone, was still running after 3 h 58 min here and after 5 h 26 min in the whole run on eco3 (below), against the command's time-out of 9 h (patience = 3).
 The goals and record checks come after DRC and did not run.
 
 The whole run on the database before these fixes (final-642d808, eco3, started with ``--record`` before this one) had passed the same checks but two: antenna (``net22959``, ratio 406.79) and clocks (the five pins above, on the pending list then).
-Its DRC decks ended the same way: all but the latch-up deck finished with no marker, and that deck had not ended after 5 h 40 min.
+Its DRC decks ended the same way: all but the latch-up deck finished with no marker, and that deck had not ended after 5 h 26 min.
 
 A clean clone of commit d6590a2, built by ``make cell-list cts route finish eco`` in a folder of its own, gave a final DEF and netlist equal to those of eco5 (the synthesized netlist differs only in its source paths), so the database of this run rebuilds from the committed files.
 

@@ -7,7 +7,7 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 ![Routed layout, run final-2612f55](runs/final.png)
 
 The block is **not signed off**.
-The whole sign-off run final-2612f55 on the rebuilt and repaired database passed every check that finished, DRC decks included, but one DRC deck (the latch-up rules, run flat on one thread) had not ended after 3 h 50 min, so the run has no verdict; the goals and record checks after it did not run.
+The whole sign-off run final-2612f55 on the rebuilt and repaired database passed every check that finished, DRC decks included, but one DRC deck (the latch-up rules, run flat on one thread) had not ended after 3 h 58 min, so the run has no verdict; the goals and record checks after it did not run.
 The project's own checks pass on the same database.
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
 
@@ -38,7 +38,7 @@ Timing is sign-off's, with parasitics extracted from the routed database, 5% der
 | transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-2612f55 |
 | clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-2612f55 |
 | static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-2612f55 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC: the main deck's front-end, back-end and well tables and five of the six further decks finished with no marker; the latch-up deck had not ended (3 h 50 min; 5 h 40 min in run final-642d808) | final-2612f55 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC: the main deck's front-end, back-end and well tables and five of the six further decks finished with no marker; the latch-up deck had not ended (3 h 58 min; 5 h 26 min in run final-642d808) | final-2612f55 |
 | testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22) | final-2612f55 |
 | coverage | 90% lines and branches | 100% lines, 99.59% branches | final-2612f55 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-2612f55 |
