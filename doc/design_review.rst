@@ -109,12 +109,12 @@ Budgets
      - The SRAM inputs need 0.9 to 1.05 ns of hold at the slow corner against about 0.3 ns of clock-to-output, which would take the whole 8% hold-buffer share in buffers.
      - medium
      - All nine SRAM clock pins sit on an early branch of the core tree, at least 0.8 ns ahead of their flops.
-     - run final-2612f55 (runs/): SRAM clocks at least 2.09 ns ahead of the flops' mean at the slow corner and 0.88 ns at the fast corner, no hold buffer at an SRAM input, 2,851 hold buffers in all (2.44% of cell area), and sign-off hold met at every corner
+     - run final-54344b0 (runs/): SRAM clocks at least 2.09 ns ahead of the flops' mean at the slow corner and 0.88 ns at the fast corner, no hold buffer at an SRAM input, 2,851 hold buffers in all (2.44% of cell area), and sign-off hold met at every corner
    * - B3
      - 0.70 mm2 of final standard cells leaves 8 to 9 um2 per cell besides the flops, less than the arithmetic needs.
      - medium
      - The estimate is 0.80 mm2, and the core is derived again from the first full pass at RTL freeze.
-     - first full pass pass1-a7b42c6 (runs/): 820,601 um2 of standard cells after the clock tree, and the frozen core of 3,007.68 x 2,003.40 um derived from it; 849,803 um2 and 53.53% utilization in run final-2612f55
+     - first full pass pass1-a7b42c6 (runs/): 820,601 um2 of standard cells after the clock tree, and the frozen core of 3,007.68 x 2,003.40 um derived from it; 849,803 um2 and 53.53% utilization in run final-54344b0
 
 Second reading
 --------------

@@ -3,7 +3,7 @@ Integration notes
 
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, with its routed database, GDS, abstract LEF, Liberty views at the slow and fast corners, gate-level netlist, SPEF and SDC.
 ``make views`` writes them to build/views after the flow and the routed-database repair have run.
-The block is not signed off: the README lists what is open.
+The block is signed off (run final-54344b0), and the README lists what is still open.
 
 Outline and pins
 ----------------
@@ -39,7 +39,7 @@ Clocks and resets
 
 ``clk_core`` (9.708 ns) and ``clk_link`` (16 ns) are asynchronous to each other.
 In shift mode both carry the 40 ns tester clock.
-The SRAM clock pins sit on an early branch of the core tree, about 1.2 to 1.9 ns after the ``clk_core`` pin at the slow corner, and the flops 3.3 to 3.7 ns after it (run final-2612f55).
+The SRAM clock pins sit on an early branch of the core tree, about 1.2 to 1.9 ns after the ``clk_core`` pin at the slow corner, and the flops 3.3 to 3.7 ns after it (run final-54344b0).
 Port timing in the SDC is referred to the flops' mean clock arrival, so the chip's clock must reach the ``clk_core`` and ``clk_link`` pins with the insertion delay of the chip's own tree and no more.
 
 Each reset is active low and asserted asynchronously.
@@ -58,3 +58,11 @@ Scan
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 747 or 748 flops each.
 Chain 7 ends with the ``clk_link`` flops.
 Shift with ``test_mode`` and ``scan_en`` high and both clock pins on the tester clock.
+
+Fill and density
+----------------
+
+The rows are filled with the kit's filler cells, widest first (8, 4, 2 and 1 sites).
+The GDS has no metal or active density fill, and the kit's density rules were not run on it.
+You should add density fill over the block in the chip's fill step, keeping it out of the SRAMs, and run the density rules on the chip.
+Fill adds wire capacitance that the block's extraction did not include, so time the block again with the chip's fill in place.

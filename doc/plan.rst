@@ -429,7 +429,7 @@ Register banks that hold their value on some cycles sit behind a ``dec_icg`` clo
 Registers that load on every cycle or must run while their domain is in reset (synchronizers, the reset synchronizers, counters and flags with an enable multiplexer) are left ungated, and scripts/clock_gating.txt lists each group with its reason.
 
 The core tree is built by the tree builder on buffers of drive 2 and more with at most 8 sinks a buffer, after the nine SRAM clock pins have been taken off the net.
-A hand-built branch from the ``clk_core`` pin then clocks the SRAMs at least 0.8 ns ahead of the flops' mean arrival at the slow corner (2.1 ns in run final-2612f55).
+A hand-built branch from the ``clk_core`` pin then clocks the SRAMs at least 0.8 ns ahead of the flops' mean arrival at the slow corner (2.1 ns in run final-54344b0).
 Flops and clock gates more than 150 um from the buffer that drives them are gathered into groups of at most eight that lie within 80 um of the group's farthest member, and each group gets a buffer at its centre, because a longer wire slows their clock edge past the 150 ps that sign-off allows at the typical corner.
 A single buffer for all far sinks of a net can sit between two groups and leave a long net again, so the groups are formed first.
 The constraints are read again with the tree built, so that the port budgets count from the flops' mean clock arrival.

@@ -139,3 +139,16 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers in all decks but the latch-up deck, unfinished after 3 h 58 min
      - 849,803
      - final_2612f55.rst
+   * - final-54344b0
+     - 54344b0 (flow, filler list), RTL dfbf4fe (variants base, eco)
+     - routed, repaired, GDS; whole sign-off run, SIGNOFF PASS
+     - +0.372 (sign-off); +0.69 (flow)
+     - 0.00
+     - +0.017 (sign-off)
+     - 0
+     - 0 markers in every deck (862 rules, density not checked)
+     - 849,803
+     - final_54344b0.rst
+
+runs/signoff.csv holds the figures of the last whole run, written by ``signoff run signoff/beardfish_dec.toml --record`` (run final-54344b0).
+runs/final.png shows the routed layout of that run, and runs/congestion.png the global-route congestion of its clock-tree database.

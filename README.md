@@ -4,44 +4,42 @@ Beardfish-DEC is the decimation and corner-turn engine of a distributed acoustic
 It takes one 16-bit phase sample per core cycle from the phase demodulator, runs a 32-tap polyphase FIR (decimating by 4 in space), a three-stage CIC (decimating by 4 in slow time) and a 12-tap droop compensator (decimating by 2), turns the result into 16-sample channel bursts in four SRAM banks, and sends the bursts to the host-link packetizer on the link clock.
 It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks on a restricted cell list.
 
-![Routed layout, run final-2612f55](runs/final.png)
+![Routed layout, run final-54344b0](runs/final.png)
 
-The block is **not signed off**.
-The whole sign-off run final-2612f55 on the rebuilt and repaired database passed every check that finished, DRC decks included, but one DRC deck (the latch-up rules, run flat on one thread) had not ended after 3 h 58 min, so the run has no verdict; the goals and record checks after it did not run.
-The project's own checks pass on the same database.
+The block is **signed off**: the whole sign-off run final-54344b0 on the final database ended with `SIGNOFF PASS beardfish_dec: 29 passed` (not applicable: frozen, rebuilt, levels, faults, record), and the project's own checks pass on the same database.
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
 
 ## Targets and results
 
-Figures come from run final-2612f55: the flow files of commit 2612f55 (RTL dfbf4fe) from the clock tree on, repaired by `make eco`, and `signoff run signoff/beardfish_dec.toml --record` at commit 45f8eb1 on that database, unless the row says otherwise.
+Figures come from run final-54344b0: the flow files of commit 54344b0 (RTL dfbf4fe), repaired by `make eco`, and `signoff run signoff/beardfish_dec.toml --record` at commit 54344b0 on that database (runs/signoff.csv), unless the row says otherwise.
 Timing is sign-off's, with parasitics extracted from the routed database, 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners (sign-off slack 39 of 39 items): worst setup slack +0.372 ns, worst hold slack +0.017 ns; the flow's final report gives +0.69 ns of setup | final-2612f55 |
-| link clock | 16 ns, asynchronous | met; crossings listed and checked (8 of 8 items) | final-2612f55 |
-| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,355 cells after synthesis, 5,979 flops; 10 lanes gave 45,862 | synthesis of dfbf4fe; trial-10 |
-| memories | nine 1024x64 SRAMs | nine, placed as planned | final-2612f55 |
+| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners (sign-off slack 39 of 39 items): worst setup slack +0.372 ns, worst hold slack +0.017 ns; the flow's final report gives +0.69 ns of setup | final-54344b0 |
+| link clock | 16 ns, asynchronous | met; crossings listed and checked (8 of 8 items) | final-54344b0 |
+| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,346 cells after synthesis (34,171 with buffers and ties aside), 5,979 flops; 10 lanes gave 45,862 | final-54344b0; trial-10 |
+| memories | nine 1024x64 SRAMs | nine, placed as planned | final-54344b0 |
 | throughput | 4,096-position shot in at most 4,112 cycles | 4,096 cycles | bench `test=workload`, dfbf4fe |
 | state-write latency | at most 12 cycles | 10 cycles | bench, dfbf4fe |
-| utilization | 53% | 53.53% (849,803 um2 of cells and 2,375,515 um2 of SRAM) | `make check-final`, final-2612f55 |
+| utilization | 53% | 53.53% (849,803 um2 of cells and 2,375,515 um2 of SRAM) | `make check-final`, final-54344b0 |
 | outline | 1.5:1, long side east-west, fixed at RTL freeze | 3,007.68 x 2,003.40 um core, 1.5013:1 | `make check-final` |
-| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-2612f55 |
-| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist | `make scan-shift-sim`, final-2612f55 |
-| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-2612f55 |
-| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-2612f55 |
+| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-54344b0 |
+| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist | `make scan-shift-sim`, final-54344b0 |
+| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-54344b0 |
+| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-54344b0 |
 | cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database | `make check-final` |
 | hold buffers | under 8% of cell area | 2,851 buffers, 2.44% (scan 1.68%, other 0.71%, ports 0.05%, SRAM inputs 0) | `make check-final` |
 | clock gating | throughout | 5,604 of 5,979 flops (93.7%) behind a clock gate; the other 375 listed with reasons in scripts/clock_gating.txt | `make check-final` |
-| clock skew | gated branches balanced | clk_core spread 0.415 ns at slow and 0.253 ns at fast (bound 0.485 ns, 5% of the period); clk_link 0.110 and 0.036 ns | `make check-final`, final-2612f55 |
+| clock skew | gated branches balanced | clk_core spread 0.415 ns at slow and 0.253 ns at fast (bound 0.485 ns, 5% of the period); clk_link 0.110 and 0.036 ns | `make check-final`, final-54344b0 |
 | SRAM clock lead | at least 0.8 ns at slow | 2.09 ns at slow, 0.88 ns at fast | `make check-final` |
-| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-2612f55 |
-| clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-2612f55 |
-| static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-2612f55 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC: the main deck's front-end, back-end and well tables and five of the six further decks finished with no marker; the latch-up deck had not ended (3 h 58 min; 5 h 26 min in run final-642d808) | final-2612f55 |
-| testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22) | final-2612f55 |
-| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-2612f55 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-2612f55 |
+| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-54344b0 |
+| clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-54344b0 |
+| static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-54344b0 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck (862 KLayout rules, the extra rules included; the latch-up deck took 34 min); the kit's density rules were not run (see Open) | final-54344b0 |
+| testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22) | final-54344b0 |
+| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-54344b0 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-54344b0 |
 
 ## Closed and open
 
@@ -50,16 +48,16 @@ Closed:
 - Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 11 runs; Rumur models of the corner-turn release and the FIFO restart (`make model`).
 - The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, a clock tree with an early SRAM branch and grouped buffers for far sinks, routing, fill, and a routed-database repair stage (`make eco`) that balances the clk_core branches and repairs slew, fanout, hold and antennas.
 - The hand-off views (`make views`), written from the final database.
-- Rebuild from the committed files: a clean clone built with `make cell-list cts route finish eco` gave a final DEF and netlist equal to those of run final-2612f55.
-- The project's own checks on the final database and netlist, each seen to fail on its bad inputs (`make test-cell-list`, `make test-final-checks`, `make test-netlist-sim`).
-- In the whole sign-off run final-2612f55: function, logic, equivalence, crossings, layout, antennas, grid, power and drop, timing at every corner and mode, clocks, electrical rules and LVS.
+- Rebuild from the committed files: a clean clone built with `make cell-list cts route finish eco` gave a final DEF and netlist equal to those of run final-2612f55 (commit d6590a2); the filler list of commit 54344b0 changes only the fill after routing.
+- The whole sign-off run final-54344b0, every check in both modes: SIGNOFF PASS, with function, logic, equivalence, crossings, layout, antennas, grid, power and drop, timing at every corner and mode, clocks, electrical rules, LVS, DRC with the extra rules, and the goals on the frozen outline. The filler list of 8-, 4-, 2- and 1-site cells brought the latch-up deck from more than 5 h 26 min (unfinished) down to 34 min (runs/final_54344b0.rst).
 
 Open:
-- The latch-up deck of DRC in run final-2612f55, and the goals and record checks that follow it; runs/signoff.csv is written only when a whole run ends. The deck runs for more than five hours on this die, so a whole run needs a session of its own on the final database.
-- The outline is not in the locked limits, which have no outline entry; the frozen outline is held by goals in signoff/beardfish_dec.toml and by `make check-final`.
+- The kit's density rules were not run. The sign-off configuration does not enable them, and the GDS carries no metal or active fill, which the chip's fill step is expected to add (doc/integration.rst).
+- The outline is not in the locked limits, which have no outline entry; the frozen outline is held by goals in signoff/beardfish_dec.toml (passed in run final-54344b0) and by `make check-final`.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
 - 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
-- Hold slack is thin (+0.017 ns at sign-off); the branch balance moved 210 clock buffers' worth of delay onto early branches and the repair then added 161 hold buffers.
+- Hold slack is thin (+0.017 ns at sign-off, fast corner, on a scan-data path into the core reset synchronizer); the branch balance moved 210 clock buffers' worth of delay onto early branches and the repair then added 161 hold buffers.
+- The clk_core tree has 20 to 30 buffer levels (insertion 3.3 to 3.7 ns at slow), and the branch balance times its new nets as pin loads only, so 45 ps of the skew bound is left for their wires.
 
 ## Use
 
