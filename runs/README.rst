@@ -149,6 +149,16 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers in every deck (862 rules, density not checked)
      - 849,803
      - final_54344b0.rst
+   * - density-54344b0
+     - 788a9c8 (configuration), database of final-54344b0
+     - sign-off DRC, every deck and the kit's density rules
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers but the density rules: global minimum on Activ, Metal1 to TopMetal2, and 800 um windows on Metal1 to Metal5
+     - 849,803
+     - density_54344b0.rst
 
 runs/signoff.csv holds the figures of the last whole run, written by ``signoff run signoff/beardfish_dec.toml --record`` (run final-54344b0).
 runs/final.png shows the routed layout of that run, and runs/congestion.png the global-route congestion of its clock-tree database.

@@ -36,7 +36,7 @@ Timing is sign-off's, with parasitics extracted from the routed database, 5% der
 | transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-54344b0 |
 | clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-54344b0 |
 | static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-54344b0 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck (862 KLayout rules, the extra rules included; the latch-up deck took 34 min); the kit's density rules were not run (see Open) | final-54344b0 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck (862 KLayout rules, the extra rules included; the latch-up deck took 34 min); the kit's density rules are left to the chip's fill (see Open) | final-54344b0 |
 | testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22) | final-54344b0 |
 | coverage | 90% lines and branches | 100% lines, 99.59% branches | final-54344b0 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-54344b0 |
@@ -48,11 +48,11 @@ Closed:
 - Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 11 runs; Rumur models of the corner-turn release and the FIFO restart (`make model`).
 - The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, a clock tree with an early SRAM branch and grouped buffers for far sinks, routing, fill, and a routed-database repair stage (`make eco`) that balances the clk_core branches and repairs slew, fanout, hold and antennas.
 - The hand-off views (`make views`), written from the final database.
-- Rebuild from the committed files: a clean clone built with `make cell-list cts route finish eco` gave a final DEF and netlist equal to those of run final-2612f55 (commit d6590a2); the filler list of commit 54344b0 changes only the fill after routing.
+- Rebuild from the committed files: a clean clone of commit 10ce730, built with `make cell-list cts route finish eco` in 51 min on eight threads, gave a final DEF, netlist and SDC equal to those of run final-54344b0, and a GDS that differs only in its date stamps.
 - The whole sign-off run final-54344b0, every check in both modes: SIGNOFF PASS, with function, logic, equivalence, crossings, layout, antennas, grid, power and drop, timing at every corner and mode, clocks, electrical rules, LVS, DRC with the extra rules, and the goals on the frozen outline. The filler list of 8-, 4-, 2- and 1-site cells brought the latch-up deck from more than 5 h 26 min (unfinished) down to 34 min (runs/final_54344b0.rst).
 
 Open:
-- The kit's density rules were not run. The sign-off configuration does not enable them, and the GDS carries no metal or active fill, which the chip's fill step is expected to add (doc/integration.rst).
+- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. Run with `signoff/beardfish_dec_density.toml`, they fail on the global minimum of Activ (31.2% against 35%), Metal1 to Metal5 (10.7 to 25.3% against 35%), TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (runs/density_54344b0.rst). They are left to the chip's fill step, because they are global over the die and TopMetal2 belongs to the chip (doc/integration.rst).
 - The outline is not in the locked limits, which have no outline entry; the frozen outline is held by goals in signoff/beardfish_dec.toml (passed in run final-54344b0) and by `make check-final`.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
 - 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
@@ -69,7 +69,7 @@ It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,
 CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
-It takes several hours, most of them in the DRC deck.
+It takes about two hours on this machine: 51 min for the flow from a clean clone on eight threads, 44 min for the whole sign-off run, and the rest for the project's checks and the views.
 The flow builds the variants base and eco in build/flow, which the sign-off configuration reads; `-D flow=NAME -D final=NAME` makes it read another pair, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
