@@ -126,13 +126,15 @@ set link_synchronizers [domain_registers clk_link 1]
 set link_data [domain_registers clk_link 0]
 
 # Gray pointers, reset copies and status flags reach the other clock only through a synchronizer.
-# One period of the faster clock (clk_core) bounds each path, which keeps the Gray bits within one
-# cycle of each other on arrival.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $link_synchronizers
+# Half a period of the faster clock (clk_core) bounds each path. Since every path also takes more
+# than zero, the Gray bits of one count arrive within half a source period of each other, so at most
+# one bit is in flight when the other side samples.
+set synchronizer_bound [expr {$core_period / 2.0}]
+set_max_delay -ignore_clock_latency $synchronizer_bound -from [get_clocks clk_core] -to $link_synchronizers
 # The first synchronizer stage resolves the crossing, so no hold check applies to it.
 set_false_path -hold -from [get_clocks clk_core] -to $link_synchronizers
 # Same bound for the link-to-core pointers and flags, by the reasoning above.
-set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_link] -to $core_synchronizers
+set_max_delay -ignore_clock_latency $synchronizer_bound -from [get_clocks clk_link] -to $core_synchronizers
 # The first synchronizer stage resolves the crossing, so no hold check applies to it.
 set_false_path -hold -from [get_clocks clk_link] -to $core_synchronizers
 

@@ -191,8 +191,8 @@ The designed clk_core tree changed the clock plan, so its section of the specifi
    * - K5
      - The crossing bound (``set_max_delay -ignore_clock_latency`` of one core period) does not by itself keep the Gray count's bits within one period of each other, since one bit may take 0.35 ns and another nearly 9.7 ns.
      - low
-     - Not changed in this revision, because the constraints feed synthesis and a change rebuilds every stage. Measured, the Gray bits take 0.73 to 0.76 ns into the link side and 0.74 to 0.98 ns into the core side at slow, so they arrive within 0.24 ns of each other. The bound is to be cut to half a core period with the next change of the constraints.
-     - timing of the crossings at slow on the database of run stock-ba6ff64 (runs/final_ca6cca3.rst)
+     - The bound into every synchronizer is now half a core period (4.854 ns), so the bits of one count arrive within half a period of each other. The FIFO words keep one core period. Timed on the database of run final-ca6cca3 with the new constraints, the synchronizer paths take 0.32 to 0.58 ns at slow (3.85 ns of slack or more).
+     - sign-off crossings and timing of the release run (runs/release_1.0.rst)
    * - K6
      - A clock gate is a drive-1 cell and meets 150 ps of slew at typical only up to about 35 fF, so a copied gate driving eight spread flops directly would reach about 0.45 ns.
      - note

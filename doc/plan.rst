@@ -468,7 +468,9 @@ Clocks
 
 The setup uncertainty is 3% of each period and the hold uncertainty is 50 ps.
 The only crossings are the FIFO's Gray counts and pointers (two-flop ``dec_sync``), the FIFO words and burst channels (qualified by the count), the reset copies, and the FIFO's restart and acknowledge tokens.
-Each crossing path is bounded with ``set_max_delay -ignore_clock_latency`` at the faster clock's period and has no hold check.
+Each crossing path has no hold check and is bounded with ``set_max_delay -ignore_clock_latency``.
+Paths into a synchronizer get half the faster clock's period (4.854 ns), so the bits of a Gray count arrive within half a period of each other and at most one of them is in flight.
+Paths to the FIFO words get the full period, because the count that qualifies a word changes no earlier than the word is written, and the link side reads the word only after the count has passed both synchronizer stages, at least one link period (16 ns) later.
 
 Register banks that hold their value on some cycles sit behind a ``dec_icg`` clock gate (sg13g2_slgcp_1, test enable on ``scan_en``).
 Registers that load on every cycle or must run while their domain is in reset (synchronizers, the reset synchronizers, counters and flags with an enable multiplexer) are left ungated, and scripts/clock_gating.txt lists each group with its reason.

@@ -65,7 +65,6 @@ Weaknesses:
 - The designed tree alone misses the spread bound on routed wires (0.550 ns at slow, run tree-3); the routed-database balance brings it to 0.403 ns with 45 buffers. Its delay model is fitted on this placement, and near branches are slowed by 281 feeder buffers to keep the SRAM lead.
 - The designed tree draws more clock power than the stock tree (20.2 against 18.9 mW, 51.0 against 49.7 mW in all, run final-ca6cca3), because 281 feeder buffers keep the near branches late enough for the SRAM lead.
 - A trunk node of the tree script can carry nine loads; the repair stage copies the driver, but the script itself does not share feeder stages yet.
-- The crossing bound of one core period does not by itself keep the Gray bits within a period of each other; measured, they arrive within 0.24 ns (design review K5), and the bound is to be halved with the next constraint change.
 - The fast-corner SRAM lead on the flops' mean is 0.486 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
 
 ## Use
