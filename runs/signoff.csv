@@ -7,7 +7,7 @@ beardfish_dec,die_area_um2,6.13465e+06
 beardfish_dec,excepted_endpoints,2705
 beardfish_dec,exceptions,12
 beardfish_dec,hold_slack_ns,0.07576
-beardfish_dec,max_delays_ns,49.708
+beardfish_dec,max_delays_ns,74.562
 beardfish_dec,period_ns,9.708
 beardfish_dec,power_mw,51.0304
 beardfish_dec,setup_slack_ns,0.507235
