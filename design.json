@@ -39,6 +39,7 @@
       "+test=rst_core +seed=20 +points=14",
       "+test=rst_link +seed=7",
       "+test=rst_both +seed=8 +points=14",
+      "+test=rst_both +seed=21 +points=14",
       "+test=random +seed=9"
     ]
   },
