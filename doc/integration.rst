@@ -321,6 +321,6 @@ Fill and density
 
 The rows are filled with the kit's filler cells, widest first (8, 4, 2 and 1 sites).
 The GDS has no density fill, and the kit's density rules are not part of the block's sign-off.
-Measured on the block alone in run density-54344b0, the global densities are below the kit's minimum on Activ (31.2%), Metal1 (25.3%), Metal2 (17.4%), Metal3 (20.0%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), and no layer is over its maximum.
+Measured on the final database alone in run density-ca6cca3, the global densities are below the kit's minimum on Activ (31.2%), Metal1 (25.3%), Metal2 (17.3%), Metal3 (19.9%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), and no layer is over its maximum.
 Add density fill over the block in the chip's fill step, keep it out of the SRAMs, and run the density rules on the chip.
 Fill adds wire capacitance that the block's extraction did not include, so time the block again with the chip's fill in place.

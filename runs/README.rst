@@ -229,6 +229,16 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers in every deck
      - 843,995
      - final_ca6cca3.rst
+   * - density-ca6cca3
+     - dab245a (configuration), database of final-ca6cca3
+     - sign-off DRC, every deck and the kit's density rules
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 markers but the density rules, as in density-54344b0
+     - 843,995
+     - density_ca6cca3.rst
 
 runs/signoff.csv holds the figures of the last whole run, written by ``signoff run signoff/beardfish_dec.toml --record`` (run final-ca6cca3).
 runs/final.png shows the routed layout of that run, and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

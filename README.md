@@ -56,7 +56,7 @@ Closed:
 
 Open:
 - Release 1.0: a clean checkout built with `make signoff` and judged with `signoff run --release` has not been run on the adopted tree; the last clean-clone rebuild (commit 10ce730) was of the stock tree.
-- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. On the stock-tree database they fail on the global minimum of Activ (31.2% against 35%), Metal1 to Metal5 (10.7 to 25.3% against 35%), TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (runs/density_54344b0.rst). They are left to the chip's fill step (doc/integration.rst).
+- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. On the final database they fail on the global minimum of Activ (31.2% against 35%), Metal1 to Metal5 (10.7 to 25.3% against 35%), TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (run density-ca6cca3, runs/density_ca6cca3.rst). They are left to the chip's fill step (doc/integration.rst).
 - Sign-off and the flow read the platform's cell Liberty (revision 0.1.3); the kit ships revision 0.1.4, whose tables differ for 81 cells. The block meets both (on the final database +0.118 ns of setup at slow and +0.030 ns of hold at fast with the kit's, `make check-views`), but sign-off times only the platform's revision, and the hand-off names it.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
 - 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
