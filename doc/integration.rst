@@ -4,6 +4,7 @@ Integration notes
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, on IHP SG13G2.
 It holds nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and runs on two asynchronous clocks, ``clk_core`` at 103 MHz and ``clk_link`` at 62.5 MHz.
 The block is signed off in run final-ca6cca3 (flow commit ca6cca3, RTL dfbf4fe), and every figure on this page comes from that run unless its row names another.
+Release 1.0 (commit e5f1b7a) rebuilt the same database bit for bit from a clean checkout and passed ``signoff run --release``, so the figures hold for it. Its constraints bound the paths into the synchronizers at half a core period, which the SDC views carry.
 What the ports do is specified in the interface description, and the README lists what is still open.
 
 Views

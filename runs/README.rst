@@ -239,6 +239,36 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers but the density rules, as in density-54344b0
      - 843,995
      - density_ca6cca3.rst
+   * - release-1892db8
+     - 1892db8 (halved synchronizer bound), clean clone
+     - stopped at detailed routing, after a timing check of the new constraints failed sign-off's record (max_delays_ns 74.562 against 49.708); placed and clock-tree databases bit-identical to final-ca6cca3
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not recorded
+     - release_1.0.rst
+   * - final-e5f1b7a
+     - e5f1b7a, clean clone, ``make signoff`` (1 h 57 min)
+     - routed, repaired, GDS; whole sign-off run, SIGNOFF PASS (29 passed); every own check passed; databases bit-identical to final-ca6cca3
+     - +0.507 (sign-off and flow)
+     - 0.00
+     - +0.076 (sign-off), +0.079 (flow)
+     - 0
+     - 0 markers in every deck
+     - 843,995
+     - release_1.0.rst
+   * - release-1.0
+     - e5f1b7a, database of final-e5f1b7a
+     - ``signoff run --release`` (15 min), SIGNOFF PASS (30 passed, lock compared)
+     - +0.507
+     - 0.00
+     - +0.076
+     - 0
+     - 0 markers (the kit's extra rules left out by the release bars)
+     - 843,995
+     - release_1.0.rst
 
-runs/signoff.csv holds the figures of the last whole run, written by ``signoff run signoff/beardfish_dec.toml --record`` (run final-ca6cca3).
-runs/final.png shows the routed layout of that run, and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).
+runs/signoff.csv holds the figures of the release database (runs final-e5f1b7a and release-1.0), written by ``signoff run signoff/beardfish_dec.toml --record`` on the same database in run final-ca6cca3, with the timing figures renewed at commit e5f1b7a.
+runs/final.png shows the routed layout of that database (drawn in run final-ca6cca3), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

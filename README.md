@@ -6,13 +6,12 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 
 ![Routed layout, run final-ca6cca3](runs/final.png)
 
-The block is **signed off**: the whole sign-off run final-ca6cca3 on the final database ended with `SIGNOFF PASS beardfish_dec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and the project's own checks pass on the same database.
+The block is **signed off and released**: release 1.0 is commit e5f1b7a (see Release 1.0 below).
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
-Release 1.0, a clean-checkout rebuild with `make signoff` and `signoff run --release`, is not made yet.
 
 ## Targets and results
 
-Figures come from run final-ca6cca3: the placed database of the frozen flow, the designed clock tree of flow/clock_trunk.tcl (flow files of commit 35650c2), the two-round repair of `make eco` (flow files of commit ca6cca3, which adopts the tree), and `signoff run signoff/beardfish_dec.toml --record` on that database (runs/signoff.csv, runs/final_ca6cca3.rst), unless the row says otherwise.
+Figures come from run final-ca6cca3, whose databases the clean rebuild of release 1.0 reproduced bit for bit (runs final-e5f1b7a and release-1.0 gave the same sign-off figures): the placed database of the frozen flow, the designed clock tree of flow/clock_trunk.tcl (flow files of commit 35650c2), the two-round repair of `make eco` (flow files of commit ca6cca3, which adopts the tree), and `signoff run signoff/beardfish_dec.toml --record` on that database (runs/signoff.csv, runs/final_ca6cca3.rst), unless the row says otherwise.
 Timing is sign-off's, with parasitics extracted from the routed database (capacitance x1.12 at slow and x0.88 at fast), 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
@@ -38,24 +37,37 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 | clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-ca6cca3 |
 | static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-ca6cca3 |
 | DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck (the extra rules included); the kit's density rules are left to the chip's fill (see Open) | final-ca6cca3 |
-| testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22) | final-ca6cca3 |
+| testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22); the twelfth run of dab245a passes on the RTL (bench, not yet on the netlists) | final-ca6cca3, release-1.0 |
 | coverage | 90% lines and branches | 100% lines, 99.59% branches | final-ca6cca3 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-ca6cca3 |
 | power | reported | 51.0 mW on the sustained workload, 20.2 mW of it in the clock network (49.6 and 18.8 mW with the stock tree) | final-ca6cca3 |
+
+## Release 1.0
+
+Release 1.0 is commit e5f1b7a.
+A clean clone of it with an empty build folder was built and checked with `make signoff` on eight threads in 1 h 57 min (run final-e5f1b7a): the flow to the repaired GDS, then `SIGNOFF PASS beardfish_dec: 29 passed`, and every check and test of the project's own passed (12 of 12 steps).
+`signoff run signoff/beardfish_dec.toml --release` then judged the same database in 15 min (run release-1.0): `SIGNOFF PASS beardfish_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the locked limits compared.
+Each database of the clean build equals that of run final-ca6cca3, the repaired one by SHA-256, so the adopted clock tree rebuilds from the committed files alone.
+runs/signoff.csv holds the release database's figures, and runs/release_1.0.rst records both runs.
+
+Closed in the release: every sign-off check, every target in the table above, and the hand-off views built from the release database.
+Open in the release: the kit's density rules and fill, which are left to the chip, and the items listed under Open below, none of which is a sign-off check.
+Later commits change only records, documents and the testbench's run list (commit dab245a adds a run of both resets over the odd cycles of a burst hand-over, which passes on the RTL).
 
 ## Closed and open
 
 Closed:
 - The specification (doc/plan.rst) with its RTL freeze, frozen outline, cell counts by unit and the designed clock tree, the interface (doc/interface.rst), the review table (doc/design_review.rst, with the review of the clock plan) and the integration notes (doc/integration.rst).
-- Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 11 runs; Rumur models of the corner-turn release and the FIFO restart (`make model`).
+- Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 12 runs (11 in release 1.0); Rumur models of the corner-turn release and the FIFO restart (`make model`).
 - The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, a designed clk_core tree (trunk from the pin, 23 clock-gate copies, 35 regional taps, the tree builder only below them, an early SRAM leaf from the trunk), routing, fill, and a routed-database repair (`make eco`) in two sessions that reads the sign-off extraction corners and the kit's own cell Liberty, copies clock drivers over the fanout limit, buffers overloaded SRAM outputs, balances early clock branches and repairs slew, fanout, hold and setup.
 - Flow against sign-off: the flow read its nominal extraction at both corners, which made it 0.32 ns optimistic on setup and 12 ps on hold (runs/correlation_3705652.rst); it now gives sign-off's setup to the picosecond, and the worst hold within 3 ps (runs stock-ba6ff64 and final-ca6cca3; on the final database its slow-corner hold reads 23 ps better than sign-off's).
 - Hold in shift mode: the worst hold (+0.017 ns in run final-54344b0, a scan-data path into the core reset synchronizer, the same in func) came from the nominal fast-corner extraction and from the repair's own buffers timed without wires; with the two-round repair it is +0.076 ns in both modes.
 - The hand-off views (`make views`: database, GDS, netlist, abstract, SPEF, SDC by mode and corner, Liberty at slow, typical and fast, hand-off report) and their checks (`make check-views`, `make test-views`, runs/views_3705652.rst).
 - The whole sign-off run final-ca6cca3, every check in both modes: SIGNOFF PASS.
+- Release 1.0 (commit e5f1b7a): clean-checkout `make signoff` and `signoff run --release`, both SIGNOFF PASS (runs/release_1.0.rst).
+- Crossing bound: paths into every synchronizer are bounded at half a core period, so the bits of a Gray count arrive within half a period of each other (design review K5).
 
 Open:
-- Release 1.0: a clean checkout built with `make signoff` and judged with `signoff run --release` has not been run on the adopted tree; the last clean-clone rebuild (commit 10ce730) was of the stock tree.
 - The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. On the final database they fail on the global minimum of Activ (31.2% against 35%), Metal1 to Metal5 (10.7 to 25.3% against 35%), TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (run density-ca6cca3, runs/density_ca6cca3.rst). They are left to the chip's fill step (doc/integration.rst).
 - Sign-off and the flow read the platform's cell Liberty (revision 0.1.3); the kit ships revision 0.1.4, whose tables differ for 81 cells. The block meets both (on the final database +0.118 ns of setup at slow and +0.030 ns of hold at fast with the kit's, `make check-views`), but sign-off times only the platform's revision, and the hand-off names it.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
@@ -77,7 +89,7 @@ It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,
 CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
-It takes about two and a half hours on this machine: 51 min for the flow from a clean clone on eight threads with the one-round repair and the stock tree (commit 10ce730), about 11 min more for the second repair round (`make eco` took 31 min in run final-ca6cca3), about 50 min for the whole sign-off run, and the rest for the project's checks and the views.
+It took 1 h 57 min on this machine from a clean clone on eight threads (release 1.0): 29 min for the flow to the base GDS, 30 min for the two repair rounds, 46 min for the whole sign-off run, and 11 min for the project's checks and the views.
 The flow builds the variants base and eco in build/flow, which the sign-off configuration reads; `-D flow=NAME -D final=NAME` makes it read another pair, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
