@@ -269,6 +269,16 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers (the kit's extra rules left out by the release bars)
      - 843,995
      - release_1.0.rst
+   * - bench-dab245a
+     - dab245a (twelfth bench run), database of final-e5f1b7a
+     - ``signoff run --only lock,design,bench,coverage,mutants,gatesim`` (20 min), 6 of 6 passed, bench 16 of 16, gatesim 24 of 24
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 843,995
+     - README.md, Release 1.0
 
 runs/signoff.csv holds the figures of the release database (runs final-e5f1b7a and release-1.0), written by ``signoff run signoff/beardfish_dec.toml --record`` on the same database in run final-ca6cca3, with the timing figures renewed at commit e5f1b7a.
 runs/final.png shows the routed layout of that database (drawn in run final-ca6cca3), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

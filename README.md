@@ -37,7 +37,7 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 | clock-pin slew | 150 ps at typical (sign-off) | met (sign-off clocks 16 of 16) | final-ca6cca3 |
 | static IR drop | within 3% per rail | met (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-ca6cca3 |
 | DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck (the extra rules included); the kit's density rules are left to the chip's fill (see Open) | final-ca6cca3 |
-| testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22); the twelfth run of dab245a passes on the RTL (bench, not yet on the netlists) | final-ca6cca3, release-1.0 |
+| testbench | self-checking, from the specification | 11 of 11 runs; also on both netlists from random starts (gatesim 22 of 22); with the twelfth run of commit dab245a, 12 of 12 on the RTL and gatesim 24 of 24 (run bench-dab245a) | final-ca6cca3, release-1.0, bench-dab245a |
 | coverage | 90% lines and branches | 100% lines, 99.59% branches | final-ca6cca3 |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-ca6cca3 |
 | power | reported | 51.0 mW on the sustained workload, 20.2 mW of it in the clock network (49.6 and 18.8 mW with the stock tree) | final-ca6cca3 |
@@ -52,7 +52,7 @@ runs/signoff.csv holds the release database's figures, and runs/release_1.0.rst 
 
 Closed in the release: every sign-off check, every target in the table above, and the hand-off views built from the release database.
 Open in the release: the kit's density rules and fill, which are left to the chip, and the items listed under Open below, none of which is a sign-off check.
-Later commits change only records, documents and the testbench's run list (commit dab245a adds a run of both resets over the odd cycles of a burst hand-over, which passes on the RTL).
+Later commits change only records, documents and the testbench's run list (commit dab245a adds a run of both resets over the odd cycles of a burst hand-over; `signoff run --only lock,design,bench,coverage,mutants,gatesim` on the release database, run bench-dab245a, passed 6 of 6 with it, gatesim 24 of 24 and the same two mutant survivors).
 
 ## Closed and open
 
