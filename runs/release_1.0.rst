@@ -13,7 +13,8 @@ The FIFO words keep one core period.
 Timed on the database of run final-ca6cca3 with the new constraints, the synchronizer paths take 0.32 to 0.58 ns at slow, with 3.85 ns of slack or more.
 
 The first attempt at the release, from commit 1892db8, was stopped at detailed routing.
-A check of the new constraints on the final-ca6cca3 database (``signoff run --only timing,record``) had shown that sign-off records the sum of the distinct max-delay values, so the committed record no longer matched:
+A check of the new constraints on the final-ca6cca3 database (``signoff run --only timing,record``) had shown that sign-off's record figure max_delays_ns moved with the bound, so the committed record no longer matched.
+The figure equals the sum of the distinct max-delay values of both modes (40 + 20 + 9.708 + 4.854 ns).
 
 .. code-block:: text
 
