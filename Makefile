@@ -36,7 +36,7 @@ FLOW_INPUTS = \
 	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/floorplan.tcl \
 	3_3_place_gp.odb:flow/scan_stitch.tcl \
-	4_1_cts.odb:flow/cts.mk,flow/sram_clock.tcl,flow/clock_trunk.tcl,flow/clock_trunk_post.tcl \
+	4_1_cts.odb:flow/cts.mk,flow/sram_clock.tcl,flow/clock_trunk.tcl,flow/clock_feeders.tcl,flow/clock_trunk_post.tcl \
 	5_1_grt.odb:flow/route.mk
 
 .PHONY: cell-list
@@ -156,6 +156,16 @@ check-final:
 test-final-checks:
 	@mkdir -p build/finalcheck
 	FINAL_CHECK_BASE=$(FINAL_ODB) sh tests/test_final_checks.sh build/finalcheck/test
+
+# Power by clock tree part at typical, with the activity of the last sign-off run. POWER_ODB may be any
+# stage's database; without POWER_SPEF the wires are estimated from placement.
+POWER_ODB ?= $(FINAL_ODB)
+POWER_ACTIVITY ?= build/signoff/beardfish_dec/activity/activity.tcl
+.PHONY: clock-power
+clock-power:
+	@mkdir -p build/power
+	POWER_ODB=$(POWER_ODB) POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=build/power/instances.tsv $(if $(POWER_SPEF),POWER_SPEF=$(POWER_SPEF)) \
+		openroad -exit -no_init -threads 1 scripts/clock_power.tcl
 
 # Feed points for the drop analysis, from the routed database's TopMetal1 straps
 .PHONY: power-sources

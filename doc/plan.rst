@@ -495,16 +495,45 @@ On today's placement the script makes 23 copies, each with the original's enable
 
 Within a region, sinks that want the clock at about the same time share a tap.
 The delay that a gate and its tree add at the slow corner is taken as 0.30 + 0.087 log8(n) + 0.42 s ns, where n is the number of its flops and s the half perimeter of their bounding box in mm.
-This was fitted on the 139 gated trees of the stock tree of run final-54344b0 (43 ps rms), and it held on the copied gates of run tree-2 (38 ps rms).
+This was fitted on the 139 gated trees of the stock tree of run final-54344b0 (43 ps rms), and it serves only to group the sinks.
 Gates are grouped in steps of 0.1 ns of that delay, and ungated flops form a group of their own.
-Each group gets a tap buffer at its centre, fed from the nearest trunk node through as many extra sg13g2_buf_16 stages (0.1 ns each, spread along the way) as its lead over the latest group requires.
-Below a tap the tree builder adds 0.06 ns and 0.14 ns a level of eight (run tree-1), and a tap with one gate drives that gate directly.
+Each group gets a tap buffer at its centre, fed straight from the nearest trunk node.
 
 The tree builder then builds only the tap nets, the gated nets and the ``clk_link`` nets (``clock_tree_synthesis -clk_nets``).
 It does not see the trunk, so it neither buffers the trunk again nor balances branches with chains of delay buffers.
-Every gated net gets a tree of its own, so a clock gate (a drive-1 cell) drives one short net to its first buffer, and the tree builder's buffers are sg13g2_buf_2 to sg13g2_buf_16 only.
+Every gated net gets a tree of its own, so a clock gate (a drive-1 cell) drives one short net to its first buffer.
+The tree builder is given sg13g2_buf_2 as root, tree and sink buffer.
+Left to choose, it took sg13g2_buf_16 for every buffer (run final-ca6cca3: 1,851 of them), because it sizes the sink buffer for a wire as long as the core's long side (3.0 mm, about 0.52 pF) against a derated max_capacitance that no buffer meets, and then falls back on the largest.
 A copied gate takes the original's enable, test enable and clock, and drives a subset of its flops, so every flop keeps the function of its clock.
-After the tree, the port delays are removed and the constraints are read again, so that the port budgets count from the flops' mean arrival, and slew, setup and hold are repaired (flow/clock_trunk_post.tcl).
+
+Buffer sizes and feeders
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Clock buffers switch on every edge of their clock, so their internal power and the input pins that they load count at the full clock rate, or at the rate of the clock gate above them.
+On the released tree every clock buffer except the SRAM leaves was sg13g2_buf_16, and the clock buffers and gates drew 20.2 mW of the block's 51.0 mW (run power-ca6cca3).
+A sg13g2_buf_16 on an ungated branch draws about 15 uW of internal power at 103 MHz, and its input pin is 17.3 fF, against 2.7 fF for sg13g2_buf_2.
+Most clock buffers drive at most eight flop clock pins (2.9 fF each) and a few tens of microns of wire, which sg13g2_buf_2 drives with a clean edge.
+
+After the tree is built, flow/clock_feeders.tcl sizes every clock buffer below the trunk: taps, the tree builder's buffers and the ``clk_link`` tree.
+It walks the clocks from their ports and takes the buffers from the flops up, so that each sees the final pins of its loads.
+Each gets the smallest of sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 whose slowest load pin sees at most 0.13 ns of slew at the slow corner on estimated wires.
+That is about 85 ps at typical, so more than a third of the 150 ps clock pin limit is left for the routed wires.
+Legalization moves some buffers and flops afterwards, so the same rule is applied once more after detailed placement, and only the buffers that it would now fail are sized again (83 in run tree-4).
+The trunk stays on sg13g2_buf_16, because its stages are 400 to 500 um long, and the SRAM leaves stay on sg13g2_buf_8.
+
+The taps differ in how early they deliver, because their distance from the pin and the depth of their trees differ.
+Each tap is therefore held back by a chain of sg13g2_buf_2 feeders between its trunk node and the tap, until the latest flop below it arrives at the target.
+The feeders sit 8 um apart at the trunk node, so each drives a short net and adds the same delay (about 0.10 ns at slow), and the last one drives the wire to the tap and is sized for it.
+Every tap starts on one feeder, because the first stage takes the wire to the tap off the trunk node and speeds the node up, and from then on a change of count moves only its own tap.
+The target starts at the latest tap, or at the latest SRAM pin plus 1.15 ns (see SRAM clock) if that is later.
+The count is set from timing, not from a model: the taps are timed at the slow corner on estimated wires, and each chain is rebuilt with the count that its own stage delay asks for, measured over its last change.
+When no count changes, the SRAM lead is measured on the flops' mean, as the SRAM clock section states it, and a lead short of 1.15 ns raises the target by the difference.
+A tap on one feeder that has become later than the target moves the target with it.
+This is repeated for twelve rounds at most, and the taps are timed once more at the end and again after legalization.
+
+The estimate prices clock nets on Metal4 and Metal5, where they are routed (``set_wire_rc -clock -layers``).
+With the platform's clock wire values (2.49 ohm/um, fitted on other designs) the trunk read 0.6 ns slower at this stage than on its routed wires, which would have moved the target by as much.
+After sizing and feeders, the constraints are read again, so that the port budgets count from the new mean arrival.
 
 SRAM clock
 ~~~~~~~~~~
@@ -514,7 +543,7 @@ The leaf is driven from the net that feeds the trunk node nearest to the pin, so
 Hold at the SRAM inputs is checked per pin, from the earliest flop that drives it.
 At the slow corner A_DIN and A_BM ask 1.00 to 1.05 ns of hold against about 0.30 ns of flop clock-to-output, so with credit for the common clock path the driving flops must lead the SRAM pin by at least 0.85 ns.
 At the fast corner they ask 0.36 to 0.41 ns at the leaf's sharp clock edge, against 0.13 to 0.14 ns of clock-to-output of sg13g2_sdfrbpq_1 and the 50 ps hold uncertainty, so the lead must be at least 0.34 ns, or 0.43 ns when the 5% derates act on the whole clock paths.
-Measured on the flops' mean, the lead must therefore cover these figures plus the early half of the spread, and the script aims at 1.15 ns at slow, which leaves about 0.45 ns at fast because trunk paths shrink less from slow to fast (by 0.47) than flop paths (by 0.445).
+Measured on the flops' mean, the lead must therefore cover these figures plus the early half of the spread, and the feeder target keeps the latest tap at least 1.15 ns behind the latest SRAM pin at slow, which leaves about 0.45 ns at fast because trunk paths shrink less from slow to fast (by 0.47) than flop paths (by 0.445).
 The flow repairs whatever hold is still short, and the hold-buffer report must show no buffer at an SRAM input.
 
 Expected figures

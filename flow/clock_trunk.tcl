@@ -22,11 +22,10 @@ set ::wire_delay 0.00019
 # apart on the routed wires, because the router is free to move a run between Metal3 and Metal5.
 set_routing_layers -clock Metal4-Metal5
 
-# Keep the SRAMs ahead
-# The flops' mean must lead the latest SRAM pin by 0.8 ns at the slow corner and 0.45 ns at the fast
-# one. Trunk paths shrink less from slow to fast (0.47) than flop paths (0.445), so 1.15 ns at slow is
-# needed to keep 0.45 ns at fast.
-set sram_lead 1.15
+# Estimate clock wires on Metal4 and Metal5 too
+# With the platform's clock wire values (2.49 ohm/um, fitted on other designs) the trunk came out
+# 0.6 ns slower at this stage than on its routed Metal5 wires (latest SRAM pin 2.20 against 1.54 ns).
+set_wire_rc -clock -layers {Metal4 Metal5}
 
 # Derive the regions from the SRAM matrix
 # The west region ends at the west column's halo, the bands split at the middle row's centre, and
@@ -92,10 +91,6 @@ proc gated_delay {count box} {
     lassign $box x_min y_min x_max y_max
     set span [expr {[ord::dbu_to_microns [expr {$x_max - $x_min + $y_max - $y_min}]] / 1000.0}]
     return [expr {0.30 + 0.087 * log($count) / log(8) + 0.42 * $span}]
-}
-
-proc tree_levels {count} {
-    return [expr {$count > 1 ? int(ceil(log(1.25 * $count) / log(8))) : 0}]
 }
 
 proc bounding_box {points} {
@@ -260,7 +255,6 @@ proc nearest_node {band x y} {
 # SRAM leaves beside the trunk node nearest each clock pin
 # Each leaf is driven from the net that feeds that node, so the SRAM pin sees about the node's arrival.
 set leaf_offset [ord::microns_to_dbu 12.0]
-set sram_latest 0.0
 foreach inst $srams {
     set pin [[$inst findITerm A_CLK] getBBox]
     set macro [$inst getBBox]
@@ -273,55 +267,32 @@ foreach inst $srams {
     regexp {([^./]+)[./]u_macro$} [$inst getName] -> wrapper
     set leaf [clock_cell "sram_clock_leaf_$wrapper" sg13g2_buf_8 [$pin xMin] $leaf_y $feed]
     [$inst findITerm A_CLK] connect $leaf
-    set arrival [lindex $node 3]
-    set sram_latest [expr {max($sram_latest, $arrival)}]
-    puts [format "clock_trunk: %s leaf at the %s band, expected %.2f ns at slow" [$inst getName] $band $arrival]
+    puts [format "clock_trunk: %s leaf at the %s band, expected %.2f ns at slow" [$inst getName] $band [lindex $node 3]]
 }
 
-# Set the target insertion
-# The latest tier on a one-stage feeder sets it, and it keeps the SRAMs sram_lead ahead. Below a tap the
-# tree builder adds 0.06 ns and 0.14 ns a level, and a tap with one sink drives its gate directly.
-set plans {}
-set target [expr {$sram_latest + $sram_lead}]
+# Put a tap at the centre of each tier, fed straight from the nearest trunk node
+# The tap starts as the smallest clock buffer. After the tree is built, flow/clock_feeders.tcl sizes it
+# by its load and puts the feeder stages that hold it back between the node and the tap.
+set tap_nets {}
+set ::clock_taps {}
 dict for {key members} $tiers {
     lassign $key region
     set band [expr {$region eq "west" ? "west" : [lindex [split $region _] 0]}]
     lassign [centroid $members] tap_x tap_y
-    set node [nearest_node $band $tap_x $tap_y]
-    set reach [expr {abs([lindex $node 0] - $tap_x) + abs([lindex $node 1] - $tap_y)}]
-    set below [expr {[llength $members] > 1 ? 0.06 + 0.14 * [tree_levels [llength $members]] : 0.0}]
-    set gate [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members]}]
-    set earliest [expr {[lindex $node 3] + [stage $reach] + $below + $gate}]
-    set target [expr {max($target, $earliest)}]
-    lappend plans [list $key $members $tap_x $tap_y $node $earliest]
-}
-puts [format "clock_trunk: target flop arrival %.2f ns at slow, SRAM pins by %.2f ns" $target $sram_latest]
-
-# Feed each tier through as many stages as it lacks, spread along the way to its tap
-set tap_nets {}
-set feeders 0
-foreach plan $plans {
-    lassign $plan key members tap_x tap_y node earliest
-    lassign $node node_x node_y feed
-    set extra [expr {max(0, int(round(($target - $earliest) / $::stage_delay)))}]
-    set count [expr {$extra + 1}]
-    for {set step 1} {$step <= $count} {incr step} {
-        set x [expr {$node_x + ($tap_x - $node_x) * $step / $count}]
-        set y [expr {$node_y + ($tap_y - $node_y) * $step / $count}]
-        set name [expr {$step == $count ? "clock_tap_[llength $tap_nets]" : "clock_feed_$feeders"}]
-        set feed [clock_cell $name sg13g2_buf_16 $x $y $feed]
-        if {$step < $count} { incr feeders }
-    }
+    lassign [nearest_node $band $tap_x $tap_y] node_x node_y feed
+    set name "clock_tap_[llength $tap_nets]"
+    set net [clock_cell $name sg13g2_buf_2 $tap_x $tap_y $feed]
     foreach member $members {
         set iterm [lindex $member 2]
         $iterm disconnect
-        $iterm connect $feed
+        $iterm connect $net
     }
-    lappend tap_nets [$feed getName]
-    puts [format "clock_trunk: tap %s tier %d, %d sinks at (%.0f, %.0f) um, %d feeder stages" {*}$key [llength $members] \
-        [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] $extra]
+    lappend tap_nets [$net getName]
+    lappend ::clock_taps [list $name $node_x $node_y]
+    puts [format "clock_trunk: tap %s tier %d, %d sinks at (%.0f, %.0f) um, node at (%.0f, %.0f) um" {*}$key [llength $members] \
+        [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y] [ord::dbu_to_microns $node_x] [ord::dbu_to_microns $node_y]]
 }
-puts "clock_trunk: $trunk_count trunk buffers, [llength $tap_nets] taps, $feeders feeder buffers"
+puts "clock_trunk: $trunk_count trunk buffers, [llength $tap_nets] taps"
 
 # Hand the taps, the gated nets and the other clocks' nets to the tree builder
 # The tree builder builds only the nets in this list, so the link clock and its gated nets must be in

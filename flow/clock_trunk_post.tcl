@@ -10,19 +10,21 @@ unset_input_delay [all_inputs]
 unset_output_delay [all_outputs]
 read_sdc $::env(BEARDFISH_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {Metal4 Metal5}
+estimate_parasitics -placement
+
+# Size the clock buffers and add the tap feeders, then read the constraints once more for the new mean
+source [file join [file dirname [info script]] clock_feeders.tcl]
+unset_input_delay [all_inputs]
+unset_output_delay [all_outputs]
+read_sdc $::env(BEARDFISH_SDC)
 estimate_parasitics -placement
 
 # Report the SRAM clock lead at each corner
 foreach corner {slow fast} {
     set flop_arrival [mean_clock_arrival clk_core $corner]
     foreach name $::sram_clock_pins {
-        set pin [get_pins -of_objects [get_cells [string map {\\ {}} $name]] -filter "name == A_CLK"]
-        sta::redirect_string_begin
-        report_checks -from $pin -path_delay max -corner $corner -format full
-        set text [sta::redirect_string_end]
-        if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay \(propagated\)} $text -> arrival]} {
-            utl::error FLW 963 "No propagated clock latency found at [get_full_name $pin]."
-        }
+        set arrival [sram_clock_arrival $name $corner]
         puts [format "clock_trunk: %s %s clock at %.3f ns, %.3f ns ahead of the flops' mean %.3f ns" $name $corner $arrival [expr {$flop_arrival - $arrival}] $flop_arrival]
     }
 }
@@ -31,6 +33,17 @@ foreach corner {slow fast} {
 repair_design_helper
 repair_timing_helper
 detailed_placement
+
+# Size up any clock buffer whose loads lost their slew in legalization
+estimate_parasitics -placement
+set upsized [size_failing]
+puts "clock_trunk: $upsized clock buffers sized again after legalization"
+if {$upsized} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+time_taps "after legalization"
+puts [format "clock_trunk: SRAM lead %.3f ns at slow and %.3f ns at fast on the flops' mean" [sram_lead slow] [sram_lead fast]]
 check_placement -verbose
 
 # Check the clock nets for the cells that the cell list bars there

@@ -4,10 +4,14 @@ set block [ord::get_db_block]
 set ::eco_moved_nets {}
 
 # Copy clock drivers that are over the fanout limit
-# A trunk node of the designed tree can carry eight feeders and the next trunk stage, one load over
-# Liberty's limit of 8, which the resizer does not repair on clock nets. A copy of the driver on the
-# same input net takes the loads beyond eight, farthest first, so their arrival moves by a few ps only.
+# A trunk node of the designed tree can carry the first stages of eight taps, SRAM leaves and the next
+# trunk stage, over Liberty's limit of 8, which the resizer does not repair on clock nets. A copy of
+# the driver on the same input net takes the loads beyond eight, farthest first, so their arrival
+# moves by a few ps only. The copy loads the driver's input net, which can then be over the limit in
+# turn, so the pass repeats until no clock net is.
 set copies 0
+for {set pass 0} {$pass < 4} {incr pass} {
+set copied 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -32,8 +36,8 @@ foreach net [$block getNets] {
         lappend by_distance [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
     }
     set moved [lrange [lsort -integer -decreasing -index 1 $by_distance] 0 end-8]
-    set copy [odb::dbInst_create $block $master [$inst getName]_copy]
-    set copy_net [odb::dbNet_create $block [$inst getName]_copy_clock]
+    set copy [odb::dbInst_create $block $master [$inst getName]_copy_$copies]
+    set copy_net [odb::dbNet_create $block [$inst getName]_copy_${copies}_clock]
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect [[$inst findITerm A] getNet]
     [$copy findITerm X] connect $copy_net
@@ -44,9 +48,12 @@ foreach net [$block getNets] {
         $iterm disconnect
         $iterm connect $copy_net
     }
-    lappend ::eco_moved_nets $net
+    lappend ::eco_moved_nets $net [[$inst findITerm A] getNet]
     incr copies
+    incr copied
     puts "eco_limits: [$inst getName] copied for [llength $moved] of its [llength $loads] loads"
+}
+if {!$copied} break
 }
 puts "eco_limits: $copies clock drivers copied"
 

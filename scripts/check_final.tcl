@@ -537,8 +537,9 @@ if {"clocks" in $sections} {
             read_corner_spefs $::env(PROJECT_DIR)/build/finalcheck/extracted.spef $::env(PROJECT_DIR)/build/finalcheck/extracted
             set parasitics "extracted from the routed wires, scaled to the slow and fast extraction corners"
         } else {
+            set_wire_rc -clock -layers {Metal4 Metal5}
             estimate_parasitics -placement
-            set parasitics "estimated from placement"
+            set parasitics "estimated from placement, clock nets on Metal4 and Metal5 as routed"
         }
         puts "check_final: parasitics $parasitics"
         sta::worst_slack_cmd max
