@@ -209,6 +209,47 @@ The designed clk_core tree changed the clock plan, so its section of the specifi
      - A copy takes the original's enable, test enable and clock and drives a subset of its flops. Sign-off proves each register's clock, including its gate, against the synthesized netlist.
      - sign-off equiv in run final-ca6cca3
 
+Clock tree sizing
+-----------------
+
+Release 1.1 sized the clock buffers by load and counted the tap feeders from timing, so the changed sections of the specification (Core clock tree, Buffer sizes and feeders, SRAM clock) were read again by a reader who had no part in the change, with only the requirements and those sections.
+The spread bound and the SRAM lead rule did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The 1.15 ns SRAM lead was set on each tap's latest flop, with late-derated arrivals, while the specification states it on the flops' mean. With the mean about 0.1 ns below the latest flop, the lead on the mean comes to about 1.0 ns at slow and 0.41 ns at fast, short of the 0.44 ns that the fast hold time of u_cmp_ram2 asks for, which would put hold buffers at SRAM inputs.
+     - medium
+     - When the feeder counts settle, the lead is measured on the flops' mean against the latest SRAM pin, and a short lead raises the target by the difference.
+     - tree-4f (lead 1.173 ns at slow on the mean); ``make check-final`` and sign-off hold in run final-f8ab5f1
+   * - P2
+     - The taps were first timed with every trunk node driving the wires to its taps. The first feeder takes that wire off the node and speeds it up, so each tap's measured stage delay also held the node's speed-up, the counts swung between rounds, and the last round was never timed.
+     - medium
+     - Every tap starts on one feeder, each count is corrected from the stage delay measured over its own last change, the target follows a tap on one feeder that has become later, and the taps are timed again after the last round, after legalizing the feeders and after the repair.
+     - tree-4f: counts settled in five rounds, every tap within -0.040 to +0.072 ns of the target
+   * - P3
+     - A feeder stage is about 0.10 ns at slow (sg13g2_buf_2 into sg13g2_buf_2 over 8 um), not the 0.12 ns stated, and the first count was taken with 0.15 ns, so the first round gave about two thirds of the delay wanted.
+     - low
+     - 0.10 ns in the specification and as the script's first guess. The feeders shrink from slow to fast by 0.43 rather than 0.445, which sign-off's hold check at every SRAM pin covers.
+     - tree-4f
+   * - P4
+     - The fanout repair copied a clock driver once, onto its input net, which could then be over eight loads itself, for example a feed net that carries the next trunk stage, two SRAM leaves and six taps.
+     - low
+     - The copy pass repeats until no clock net is over eight loads.
+     - repair log and sign-off electrical in run final-f8ab5f1
+   * - P5
+     - The estimate of clock wires on Metal4 and Metal5 takes the platform's layer values at every corner, about 11% below the slow corner's capacitance.
+     - note
+     - None needed: the estimate only sets sizes and feeder counts. The routed database is timed at the extracted slow and fast corners, where the balance stage and sign-off judge the spread and the lead.
+     - run final-f8ab5f1
+
 Protocol models
 ---------------
 

@@ -125,3 +125,21 @@ max = 3007.69
 figure = "core_height_um"
 min = 2003.39
 max = 2003.41
+
+# Release 1.1 (the specification's section Buffer sizes and feeders): the clock power recovered from
+# the tree, with no timing margin given away for it
+[[goal]]
+figure = "power_mw"
+max = 42.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 10.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.40
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
