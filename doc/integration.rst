@@ -81,7 +81,7 @@ The view checks also time the ports through each Liberty view and through the ne
 With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.118 ns of setup at slow and +0.030 ns of hold at fast: the block meets both, but only the platform's figures equal sign-off's.
 
 handoff.txt gives the hold-buffer share and the excluded-cell result of ``make check-final`` on the final database.
-In run final-ca6cca3 the hold buffers were 1,692 cells and 1.52% of cell area (SRAM inputs 0), against a limit of 8%.
+In run final-f8ab5f1 the hold buffers were 1,113 cells and 1.07% of cell area (SRAM inputs 0), against a limit of 8%.
 No instance of an excluded cell is in the netlist, and no drive-1 buffer or inverter sits on a clock net.
 
 Outline, pins and layers
@@ -162,15 +162,15 @@ The block's share is its measured drop rounded up to 0.1% per rail, which leaves
      - block's share
      - left to the chip
    * - ``VDD``
-     - 0.058% (0.693 mV)
+     - 0.049% (0.584 mV)
      - 0.1%
      - 2.9%
    * - ``VSS``
-     - 0.083% (0.992 mV)
+     - 0.068% (0.810 mV)
      - 0.1%
      - 2.9%
 
-The block draws 51.0 mW at the typical corner in the testbench's sustained workload (sign-off power).
+The block draws 36.8 mW at the typical corner in the testbench's sustained workload (sign-off power), 6.2 mW of it in the clock tree; release 1.0 drew 51.0 mW.
 If your straps are sparser than assumed, the block's drop grows beyond its share, so run the drop analysis of the chip with the block's grid in it.
 
 Clocks
@@ -180,6 +180,8 @@ Clocks
 In shift mode both carry the same 40 ns tester clock.
 The port budgets are referred to the mean clock arrival at the block's registers, not to the clock pins.
 Your clock tree must therefore treat each clock pin as a sink with the insertion delay below, so that the block's registers are clocked together with the demodulator's and the packetizer's.
+Release 1.1 differs from release 1.0 here: its clock buffers are sized by load, so the mean arrivals moved by up to 0.07 ns (``clk_core`` 0.039 ns later at slow and 0.069 ns earlier at fast, ``clk_link`` 0.067 ns later at slow).
+Balance your tree to the figures of the release that you integrate, and never mix a release's views with the other's insertion delays.
 
 .. list-table:: Mean clock arrival at the registers, from the pin, in ns (both modes)
    :header-rows: 1
@@ -188,21 +190,29 @@ Your clock tree must therefore treat each clock pin as a sink with the insertion
      - slow
      - typical
      - fast
-   * - ``clk_core``
+   * - ``clk_core``, release 1.1
+     - 2.707
+     - 1.699
+     - 1.142
+   * - ``clk_link``, release 1.1
+     - 0.791
+     - 0.484
+     - 0.310
+   * - ``clk_core``, release 1.0
      - 2.668
      - 1.731
      - 1.211
-   * - ``clk_link``
+   * - ``clk_link``, release 1.0
      - 0.724
      - 0.465
      - 0.319
 
-The nine SRAM clock pins hang on the ``clk_core`` trunk, 0.62 to 1.54 ns after the pin at the slow corner and 0.28 to 0.73 ns at the fast corner.
-They lead the registers' mean by at least 1.124 ns at slow and 0.486 ns at fast (``make check-final``), against the 0.8 ns that the specification requires at slow.
+The nine SRAM clock pins hang on the ``clk_core`` trunk, 0.58 to 1.41 ns after the pin at the slow corner and 0.27 to 0.67 ns at the fast corner.
+They lead the registers' mean by at least 1.294 ns at slow and 0.477 ns at fast (``make check-final``), against the 0.8 ns that the specification requires at slow.
 This skew is part of the block's timing, so never rebalance the block's tree from outside.
 
 In shift mode the block was timed with the tester clock reaching both clock pins at the same time.
-Chain 7 passes from a ``clk_core`` flop into the ``clk_link`` flops, and that hop was signed off with the ``clk_link`` registers clocked 1.94 ns (slow) ahead of the ``clk_core`` registers.
+Chain 7 passes from a ``clk_core`` flop into the ``clk_link`` flops, and that hop was signed off with the ``clk_link`` registers clocked 1.92 ns (slow) ahead of the ``clk_core`` registers.
 If your test clock reaches the two pins at different times, time that hop again with your arrivals.
 
 Port timing
@@ -264,24 +274,24 @@ The port registers' clocks lie close to the mean, so a budget seen from the chip
      - fast
    * - ``clk_core``, func
      - 61
-     - 0.175
-     - 0.113
-     - 0.082
+     - 0.181
+     - 0.089
+     - 0.064
    * - ``clk_link``, func
      - 51
-     - 0.069
-     - 0.045
-     - 0.027
+     - 0.036
+     - 0.023
+     - 0.017
    * - ``clk_core``, shift
      - 5,910
-     - 0.253
-     - 0.175
-     - 0.124
+     - 0.262
+     - 0.144
+     - 0.101
    * - ``clk_link``, shift
      - 69
-     - 0.069
-     - 0.045
-     - 0.027
+     - 0.051
+     - 0.031
+     - 0.021
 
 Resets
 ------

@@ -518,7 +518,7 @@ After the tree is built, flow/clock_feeders.tcl sizes every clock buffer below t
 It walks the clocks from their ports and takes the buffers from the flops up, so that each sees the final pins of its loads.
 Each gets the smallest of sg13g2_buf_2, sg13g2_buf_4, sg13g2_buf_8 and sg13g2_buf_16 whose slowest load pin sees at most 0.13 ns of slew at the slow corner on estimated wires.
 That is about 85 ps at typical, so more than a third of the 150 ps clock pin limit is left for the routed wires.
-Legalization moves some buffers and flops afterwards, so the same rule is applied once more after detailed placement, and only the buffers that it would now fail are sized again (83 in run tree-4).
+Legalization then moves buffers and flops, so the tree is legalized before the taps are timed, and the rule is applied again to every buffer that it now fails (83 on run tree-4f), and once more after the repair (8).
 The trunk stays on sg13g2_buf_16, because its stages are 400 to 500 um long, and the SRAM leaves stay on sg13g2_buf_8.
 
 The taps differ in how early they deliver, because their distance from the pin and the depth of their trees differ.
@@ -531,7 +531,7 @@ When no count changes, the SRAM lead is measured on the flops' mean, as the SRAM
 A tap on one feeder that has become later than the target moves the target with it.
 This is repeated for twelve rounds at most, and the taps are timed once more at the end and again after legalization.
 
-The estimate prices clock nets on Metal4 and Metal5, where they are routed (``set_wire_rc -clock -layers``).
+The estimate prices clock nets on Metal4 and Metal5, where they are routed (``set_wire_rc -clock -layers``), with the platform's layer values at every corner, about 11% below the slow corner's capacitance; the routed database is then timed at the extracted corners.
 With the platform's clock wire values (2.49 ohm/um, fitted on other designs) the trunk read 0.6 ns slower at this stage than on its routed wires, which would have moved the target by as much.
 After sizing and feeders, the constraints are read again, so that the port budgets count from the new mean arrival.
 
@@ -549,32 +549,46 @@ The flow repairs whatever hold is still short, and the hold-buffer report must s
 Expected figures
 ~~~~~~~~~~~~~~~~
 
-The latest SRAM pin (u_cmp_ram2, at the east end of the upper band) is about 1.49 ns from the pin at the slow corner, so the flops' target arrival is 1.49 + 1.15 = 2.64 ns at slow and about 0.445 x 2.64 = 1.17 ns at fast.
-Spread is latest minus earliest, so each error counts at its full width: the 0.1 ns steps of the groups and the rounding of each tap's lead to whole stages (0.1 ns each), the gate model's residual (about 0.17 ns between two gates at two sigma), the spread inside the largest gated trees (up to 0.15 ns), and the error of the trunk model on routed wires (about 0.05 ns a stage).
-That adds up to more than the 0.485 ns bound at slow, so the tree alone is not expected to meet it.
+The latest SRAM pin (u_cmp_ram2, at the east end of the upper band) is about 1.5 ns from the pin at the slow corner, so the flops' mean must sit at about 2.65 ns at slow and about 0.445 x 2.65 = 1.18 ns at fast.
+Spread is latest minus earliest, so each error counts at its full width: the 0.1 ns steps of the tap groups, the feeder counts (within half a stage, 0.05 ns, of the target when they settle), the spread inside the largest gated trees (up to 0.15 ns), legalization of the feeders after they are timed (up to 0.14 ns on tree-4f), and the difference between estimated and routed wires.
+That can add up to more than the 0.485 ns bound at slow, so the tree alone is not expected to meet it.
 The routed-database repair therefore keeps its balance stage: every clock-gate branch with a flop more than 0.44 ns ahead of the latest flop at slow gets drive-2 buffers in front of it, and the repair's second round times those buffers on extracted wires.
-The same stage copies any clock driver with more than eight loads onto its own input, because a trunk node can carry eight feeders and the next trunk stage and the resizer repairs no clock net (one copy in run final-ca6cca3).
+The same stage copies any clock driver with more than eight loads onto its own input, and repeats until no clock net is over eight, because a trunk node can carry the first stages of several taps, SRAM leaves and the next trunk stage, and the resizer repairs no clock net (one copy in run final-f8ab5f1).
 
-.. list-table:: Clock tree limits and the measured tree (run final-ca6cca3)
+.. list-table:: Clock tree limits and the measured tree (run final-f8ab5f1; release 1.0's tree in run final-ca6cca3)
    :header-rows: 1
 
    * - figure
      - limit
-     - measured
+     - release 1.1
+     - release 1.0
    * - spread of clk_core flop arrivals, slow and fast
      - 0.485 ns (5% of 9.708 ns)
-     - 0.403 and 0.202 ns (0.550 and 0.261 ns before the balance, run tree-3)
-   * - mean clk_core arrival, slow and fast
+     - 0.438 and 0.189 ns (6 balance buffers)
+     - 0.403 and 0.202 ns (45 balance buffers)
+   * - mean clk_core arrival, slow, typical and fast
      -
-     - 2.668 and 1.211 ns
+     - 2.707, 1.699 and 1.142 ns
+     - 2.668, 1.731 and 1.211 ns
    * - SRAM clock lead on the flops' mean arrival, slow and fast
      - 0.8 ns at slow, and no hold buffer at an SRAM input
+     - 1.294 and 0.477 ns, no hold buffer at an SRAM input
      - 1.124 and 0.486 ns, no hold buffer at an SRAM input
    * - clock pin slew at typical
      - 150 ps
-     - met (sign-off clocks)
+     - 92 ps
+     - 47 ps
+   * - clock buffers by drive (2, 4, 8, 16), the trunk and SRAM leaves aside
+     -
+     - 1,824, 301, 37, 1
+     - 45, 0, 0, 2,167
+   * - power of clock buffers and gates, and of the block, at typical
+     - 10.0 and 42.0 mW (goals of release 1.1)
+     - 6.21 and 36.83 mW
+     - 20.23 and 51.03 mW
    * - hold buffers
      - under 8% of cell area
+     - 1,113, 1.07% of cell area
      - 1,692, 1.52% of cell area
 
 Stock tree

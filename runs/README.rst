@@ -279,6 +279,68 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - not run
      - 843,995
      - README.md, Release 1.0
+   * - power-ca6cca3
+     - 321ee9c (scripts/clock_power.tcl), database, typical SPEF and activity of final-ca6cca3
+     - power by clock tree part at typical: 20.2 of 51.0 mW in clock buffers and gates, all sg13g2_buf_16; the clock-tree estimate within 1.3%
+     - not timed
+     - not timed
+     - not timed
+     - not routed again
+     - not run
+     - 843,995
+     - power_ca6cca3.rst
+   * - tree-4a to tree-4f
+     - trial clock-tree variants from the placed database of final-ca6cca3 (tree-4f is f8ab5f1)
+     - clock tree, judged by ``make clock-power`` and ``make check-final``; clock part 20.3 to 6.3 mW, whole block 51.5 to 37.3 mW (estimated)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+     - tree_4.rst
+   * - r11
+     - tree-4d (variants r11, r11eco)
+     - routed, repaired, GDS; clock part 6.33 mW, 82 balance buffers
+     - +0.638 (flow)
+     - 0.00
+     - +0.070 (flow)
+     - 0
+     - 0 (router)
+     - 761,353
+     - tree_4.rst
+   * - r12
+     - f8ab5f1, tree-4f (variants r12, r12eco)
+     - routed, repaired, GDS; clock part 6.21 mW, 6 balance buffers; adopted
+     - +0.614 (flow)
+     - 0.00
+     - +0.069 (flow)
+     - 0
+     - 0 (router)
+     - 762,391
+     - tree_4.rst
 
-runs/signoff.csv holds the figures of the release database (runs final-e5f1b7a and release-1.0), written by ``signoff run signoff/beardfish_dec.toml --record`` on the same database in run final-ca6cca3, with the timing figures renewed at commit e5f1b7a.
-runs/final.png shows the routed layout of that database (drawn in run final-ca6cca3), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).
+   * - record-r12
+     - f8ab5f1 (flow and configuration), database of r12
+     - ``signoff run --only placement,routing,power,slack,constrained,exceptions,clocks,electrical,goals --record`` (3 min): 8 passed; goals failed only on the two bench figures, which that selection does not measure; runs/signoff.csv renewed
+     - +0.614
+     - 0.00
+     - +0.065
+     - 0
+     - not run
+     - 762,391
+     - final_f8ab5f1.rst
+   * - final-f8ab5f1
+     - f8ab5f1 (flow), 374fb68 (sign-off configuration with the goals of release 1.1), database of r12 (variants r12, r12eco)
+     - whole sign-off run with --record, SIGNOFF PASS (29 passed), goals 12 of 12; power 36.83 mW, clock buffers and gates 6.21 mW
+     - +0.614 (sign-off and flow)
+     - 0.00
+     - +0.065 (sign-off), +0.069 (flow)
+     - 0
+     - 0 markers in every deck
+     - 762,391
+     - final_f8ab5f1.rst
+
+runs/signoff.csv holds the figures of the release 1.1 database, written by ``signoff run signoff/beardfish_dec.toml --only placement,routing,power,slack,constrained,exceptions,clocks,electrical,goals --record`` on the database of run r12 (run record-r12, committed in 374fb68) and written again, unchanged, by the whole run final-f8ab5f1.
+Release 1.0's record is that of commit e5f1b7a.
+runs/final.png shows the routed layout of the release 1.1 database (drawn from the GDS of run r12), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

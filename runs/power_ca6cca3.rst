@@ -105,6 +105,13 @@ The tree builder's log shows the choice:
 
 Left to infer its buffers from the list, the tree builder sizes the sink buffer for a wire as long as the core's long side (3,008 um, about 0.52 pF with the platform's wire values) against each buffer's max_capacitance multiplied by a small derate.
 No buffer meets that, so it falls back on the one with the largest limit, sg13g2_buf_16, and uses it for root, sink and characterization on every net.
+A clock-tree trial with the release's arguments and ``-sink_buffer_max_cap_derate 1.0`` (variant t8, stopped after buffer selection) took sg13g2_buf_2 as root and sink buffer, so the default derate is what rules every smaller buffer out:
+
+.. code-block:: text
+
+   [INFO CTS-0050] Root buffer is sg13g2_buf_2.
+   [INFO CTS-0051] Sink buffer is sg13g2_buf_2.
+   [INFO CTS-0049] Characterization buffer is sg13g2_buf_16.
 
 The flops' 15.1 mW are mostly clock-pin internal power and do not depend on the tree; the SRAMs' 5.0 mW and the logic's 10.6 mW do not either.
 The power goal of 42.0 mW therefore has to come out of the 20.2 mW of clock buffers, which is also where the 10.0 mW goal for the clock part points.

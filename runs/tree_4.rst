@@ -111,3 +111,66 @@ tree-4f
      - 89.4
 
 Taps are sg13g2_buf_2 in every attempt from tree-4b on, and the trunk (15 sg13g2_buf_16) and the SRAM leaves (9 sg13g2_buf_8) are those of release 1.0.
+
+Routed and repaired
+-------------------
+
+Runs r11 (tree-4d) and r12 (tree-4f) went on with the committed flow: ``make cts route finish FLOW_VARIANT=r11`` (or r12) from the copied placed database, then ``make eco``, on eight threads, about 45 minutes each.
+At global route both had no overflow, and the flow's own timing gave +0.02 ns on the worst clk_core path of r11 against +0.01 ns for release 1.0; its worst path over every group, -0.08 ns, is the ``test_mode`` bound into the reset pins, which sign-off does not time.
+The figures below are ``make check-final`` and ``make clock-power`` on the repaired database with the flow's extraction, and the flow's report for setup and hold.
+
+.. code-block:: text
+
+   eco: balance by gate, round 0, flops' arrival 2.568 to 3.118 ns, median 2.845 ns, 4 branches delayed
+   eco: 6 balance buffers
+   eco: after round 2
+   eco: slow setup 0.614 ns, hold 0.182 ns
+   eco: fast setup 2.564 ns, hold 0.069 ns
+
+.. list-table:: Routed and repaired database
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (final-ca6cca3)
+     - r11 (tree-4d)
+     - r12 (tree-4f)
+   * - clock buffers and gates, typical (mW)
+     - 20.23
+     - 6.33
+     - 6.21
+   * - whole block, typical (mW)
+     - 50.96
+     - 36.92
+     - 36.82
+   * - balance buffers
+     - 45
+     - 82
+     - 6
+   * - spread, slow and fast (ns)
+     - 0.403, 0.202
+     - 0.411, 0.154
+     - 0.438, 0.189
+   * - mean arrival, slow and fast (ns)
+     - 2.668, 1.211
+     - 2.641, 1.108
+     - 2.707, 1.142
+   * - SRAM lead on the mean, slow and fast (ns)
+     - 1.124, 0.486
+     - 1.241, 0.455
+     - 1.294, 0.477
+   * - hold buffers (share of cell area)
+     - 1,692 (1.52%)
+     - 915 (0.88%)
+     - 1,113 (1.07%)
+   * - worst setup at slow, worst hold at fast (ns)
+     - +0.507, +0.079
+     - +0.638, +0.070
+     - +0.614, +0.069
+   * - worst clock pin slew, typical (ps)
+     - 47
+     - 107
+     - 92
+
+r12 is adopted: r11's feeder counts were set before legalization and left 82 branches for the balance stage, where r12's timed counts leave six.
+Before the balance, r12's flops spanned 2.568 to 3.118 ns of late arrival at slow, with the derates; the balance raised the early end and left the late end, which is set by a few taps that the legalization of their feeders made later than timed.
+Sign-off on the r12 database is run final-f8ab5f1 (runs/final_f8ab5f1.rst).
