@@ -45,14 +45,35 @@ switch -- $case {
     hold_share {
         # Repair hold with sixteen-drive buffers
         set count 0
+        set last 0
         foreach inst [$block getInsts] {
-            if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+            if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
                 $inst swapMaster [$db findMaster sg13g2_buf_16]
                 incr count
+                set last [expr {max($last, $number)}]
             }
         }
         if {!$count} { error "no hold buffer to swap" }
         puts "bad_database: $count hold buffers -> sg13g2_buf_16"
+
+        # Add more of them until they take 8.5% of the cell area, whatever the count of the database
+        # A database with few hold buffers stays under the limit after the swap alone.
+        set master [$db findMaster sg13g2_buf_16]
+        set size [expr {double([$master getWidth]) * [$master getHeight]}]
+        set cells 0.0
+        set holds 0.0
+        foreach inst [$block getInsts] {
+            set cell [$inst getMaster]
+            if {[$cell isBlock] || [$cell getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+            set area [expr {double([$cell getWidth]) * [$cell getHeight]}]
+            set cells [expr {$cells + $area}]
+            if {[regexp {^hold[0-9]+$} [$inst getName]]} { set holds [expr {$holds + $area}] }
+        }
+        set added [expr {max(0, int(ceil((0.085 * $cells - $holds) / ($size * (1 - 0.085)))))}]
+        for {set index 1} {$index <= $added} {incr index} {
+            new_cell hold[expr {$last + $index}] sg13g2_buf_16 [$core xMin] [$core yMin]
+        }
+        puts "bad_database: $added unconnected hold buffers added"
     }
     utilization {
         # Add unconnected buffers until the cells and macros fill 55% of the core

@@ -6,7 +6,7 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 
 ![Routed layout, run final-f8ab5f1](runs/final.png)
 
-The block is **signed off**. Release 1.0 is commit e5f1b7a; release 1.1, which sizes the clock tree by load and draws 36.8 instead of 51.0 mW, is commit 374fb68 (see Releases below).
+The block is **signed off**. Release 1.0 is commit e5f1b7a; release 1.1 sizes the clock tree by load and draws 36.8 instead of 51.0 mW (see Releases below).
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
 
 ## Targets and results
@@ -48,11 +48,11 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 
 ### Release 1.1
 
-Release 1.1 is commit 374fb68. It changes the clock tree only: the RTL (dfbf4fe), the testbench, the outline, the floorplan and the placed database are those of release 1.0.
+Release 1.1 changes the clock tree only: the RTL (dfbf4fe), the testbench, the outline, the floorplan and the placed database are those of release 1.0.
 
 - What changed: the tree builder builds on sg13g2_buf_2; every clock buffer below the trunk takes the smallest drive that keeps its loads within 0.13 ns of slew at slow; the feeders that hold the near taps back are sg13g2_buf_2 chains at the trunk nodes, counted from timing; the SRAM lead is held on the flops' mean; clock wires are estimated on Metal4 and Metal5, where they are routed; and the repair's fanout copy repeats until no clock net is over eight loads (doc/plan.rst, Buffer sizes and feeders; runs/power_ca6cca3.rst and runs/tree_4.rst).
 - What it gained (run final-f8ab5f1 against final-ca6cca3): power 51.0 to 36.8 mW, clock buffers and gates 20.2 to 6.2 mW, setup +0.507 to +0.614 ns, hold buffers 1,692 to 1,113; hold at fast went from +0.076 to +0.065 ns, and the mean clock arrival moved (doc/integration.rst gives both releases' figures).
-- Runs: RELEASE11_RUNS
+- Runs: a clean-checkout `make signoff` and `signoff run signoff/beardfish_dec.toml --release` on the same database, recorded with the release commit in runs/release_1.1.rst.
 - Closed: every sign-off check, every target in the table above and the four goals of release 1.1.
 - Open: as listed under Open below.
 
