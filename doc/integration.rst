@@ -3,8 +3,10 @@ Integration notes
 
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, on IHP SG13G2.
 It holds nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and runs on two asynchronous clocks, ``clk_core`` at 103 MHz and ``clk_link`` at 62.5 MHz.
-The block is signed off in run final-ca6cca3 (flow commit ca6cca3, RTL dfbf4fe), and every figure on this page comes from that run unless its row names another.
-Release 1.0 (commit e5f1b7a) rebuilt the same database bit for bit from a clean checkout and passed ``signoff run --release``, so the figures hold for it. Its constraints bound the paths into the synchronizers at half a core period, which the SDC views carry.
+This page describes release 1.1 (commit aec9214), whose clock buffers are sized by load.
+Its database was signed off in run final-f8ab5f1 (flow commit f8ab5f1, RTL dfbf4fe), rebuilt bit for bit from a clean checkout in run final-aec9214 and passed ``signoff run --release`` (run release-1.1), and every figure on this page comes from those runs unless its row names another.
+Release 1.0 (commit e5f1b7a, run final-ca6cca3) has the same RTL, ports, outline, pins and constraints, but a different clock tree: where a figure differs, this page names release 1.0's beside it, most importantly the clock insertion delays below.
+Both releases bound the paths into the synchronizers at half a core period, which the SDC views carry.
 What the ports do is specified in the interface description, and the README lists what is still open.
 
 Views
@@ -45,7 +47,7 @@ Add your own drivers when you time the chip.
 The Liberty, SDC and SPEF figures below come from the view checks of ``make views``, which time the netlist, SDC and SPEF views again in plain OpenSTA.
 The sign-off figures beside them are those of the block itself.
 
-.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-ca6cca3)
+.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-aec9214, release 1.1)
    :header-rows: 1
 
    * - mode, corner
@@ -53,32 +55,32 @@ The sign-off figures beside them are those of the block itself.
      - hold, sign-off
      - setup and hold, views
    * - func, slow
-     - +0.507
-     - +0.248
+     - +0.614
+     - +0.147
      - equal to sign-off's
    * - func, typical
-     - +2.295
-     - +0.147
+     - +2.285
+     - +0.110
      - equal to sign-off's
    * - func, fast
-     - +2.575
-     - +0.076
+     - +2.591
+     - +0.065
      - equal to sign-off's
    * - shift, slow
-     - +11.509
-     - +0.248
-     - equal to sign-off's
-   * - shift, typical
-     - +11.979
+     - +11.464
      - +0.147
      - equal to sign-off's
+   * - shift, typical
+     - +11.969
+     - +0.110
+     - equal to sign-off's
    * - shift, fast
-     - +12.259
-     - +0.076
+     - +12.275
+     - +0.065
      - equal to sign-off's
 
-The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 2.7 ps at slow and typical and 2.6 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
-With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.118 ns of setup at slow and +0.030 ns of hold at fast: the block meets both, but only the platform's figures equal sign-off's.
+The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 2.7 ps at slow, 2.5 ps at typical and 2.4 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
+With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.204 ns of setup at slow and +0.035 ns of hold at fast (+0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
 
 handoff.txt gives the hold-buffer share and the excluded-cell result of ``make check-final`` on the final database.
 In run final-f8ab5f1 the hold buffers were 1,113 cells and 1.07% of cell area (SRAM inputs 0), against a limit of 8%.
@@ -332,6 +334,6 @@ Fill and density
 
 The rows are filled with the kit's filler cells, widest first (8, 4, 2 and 1 sites).
 The GDS has no density fill, and the kit's density rules are not part of the block's sign-off.
-Measured on the final database alone in run density-ca6cca3, the global densities are below the kit's minimum on Activ (31.2%), Metal1 (25.3%), Metal2 (17.3%), Metal3 (19.9%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), and no layer is over its maximum.
+Measured on release 1.0's final database alone in run density-ca6cca3 (release 1.1 has 81,600 um2 less cell area and was not measured), the global densities are below the kit's minimum on Activ (31.2%), Metal1 (25.3%), Metal2 (17.3%), Metal3 (19.9%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), and no layer is over its maximum.
 Add density fill over the block in the chip's fill step, keep it out of the SRAMs, and run the density rules on the chip.
 Fill adds wire capacitance that the block's extraction did not include, so time the block again with the chip's fill in place.

@@ -341,6 +341,37 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 762,391
      - final_f8ab5f1.rst
 
-runs/signoff.csv holds the figures of the release 1.1 database, written by ``signoff run signoff/beardfish_dec.toml --only placement,routing,power,slack,constrained,exceptions,clocks,electrical,goals --record`` on the database of run r12 (run record-r12, committed in 374fb68) and written again, unchanged, by the whole run final-f8ab5f1.
+   * - release-374fb68
+     - 374fb68, clean clone beside the project
+     - stopped in its sign-off run after ``make test-final-checks`` accepted the hold-share bad input on the database of r12; its sign-off process outlived the stop
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not recorded
+     - release_1.1.rst
+   * - final-aec9214
+     - aec9214 (release 1.1), clean clone beside the project, ``make signoff``, its checking steps run again after stray files of release-374fb68 stopped its sign-off step
+     - routed, repaired, GDS; whole sign-off run, SIGNOFF PASS (30 passed, lock compared); every own check passed (12 of 12); databases bit-identical to r12
+     - +0.614
+     - 0.00
+     - +0.065
+     - 0
+     - 0 markers in every deck
+     - 762,391
+     - release_1.1.rst
+   * - release-1.1
+     - aec9214, database of final-aec9214
+     - ``signoff run --release`` (11 min), SIGNOFF PASS (30 passed, lock compared)
+     - +0.614
+     - 0.00
+     - +0.065
+     - 0
+     - 0 markers
+     - 762,391
+     - release_1.1.rst
+
+runs/signoff.csv holds the figures of the release 1.1 database (runs final-aec9214 and release-1.1 matched it, record 17 of 17), written by ``signoff run signoff/beardfish_dec.toml --only placement,routing,power,slack,constrained,exceptions,clocks,electrical,goals --record`` on the database of run r12 (run record-r12, committed in 374fb68) and written again, unchanged, by the whole run final-f8ab5f1.
 Release 1.0's record is that of commit e5f1b7a.
 runs/final.png shows the routed layout of the release 1.1 database (drawn from the GDS of run r12), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

@@ -67,9 +67,9 @@ Clock figures are ``make check-final`` on the repaired database with the flow's 
    * - mean clk_core arrival, slow and fast (ns)
      - 2.668, 1.211
      - 2.707, 1.142
-   * - flop arrivals, slow (ns)
-     - 2.519 to 2.922
-     - 2.532 to 2.969
+   * - flop arrivals (insertion), slow and fast (ns)
+     - 2.519 to 2.922, 1.133 to 1.335
+     - 2.532 to 2.969, 1.054 to 1.243
    * - spread, slow and fast (ns)
      - 0.403, 0.202
      - 0.438, 0.189

@@ -6,12 +6,12 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 
 ![Routed layout, run final-f8ab5f1](runs/final.png)
 
-The block is **signed off**. Release 1.0 is commit e5f1b7a; release 1.1 sizes the clock tree by load and draws 36.8 instead of 51.0 mW (see Releases below).
+The block is **signed off and released**. Release 1.1 is commit aec9214: it sizes the clock tree by load and draws 36.8 instead of 51.0 mW. Release 1.0 is commit e5f1b7a (see Releases below).
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
 
 ## Targets and results
 
-Figures come from run final-f8ab5f1 unless the row says otherwise: the placed database of the frozen flow (that of release 1.0), the clock tree of flow/clock_trunk.tcl and flow/clock_feeders.tcl and the two-round repair of `make eco` (flow files of commit f8ab5f1, variants r12 and r12eco), and `signoff run signoff/beardfish_dec.toml --record` on that database with the configuration of commit 374fb68 (runs/signoff.csv, runs/final_f8ab5f1.rst).
+Figures come from run final-f8ab5f1, whose databases the clean build of release 1.1 reproduced bit for bit (runs final-aec9214 and release-1.1 gave the same sign-off figures), unless the row says otherwise: the placed database of the frozen flow (that of release 1.0), the clock tree of flow/clock_trunk.tcl and flow/clock_feeders.tcl and the two-round repair of `make eco` (flow files of commit f8ab5f1, variants r12 and r12eco), and `signoff run signoff/beardfish_dec.toml --record` on that database with the configuration of commit 374fb68 (runs/signoff.csv, runs/final_f8ab5f1.rst).
 Timing is sign-off's, with parasitics extracted from the routed database (capacitance x1.12 at slow and x0.88 at fast), 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
@@ -24,9 +24,9 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 | state-write latency | at most 12 cycles | 10 cycles | bench, dfbf4fe |
 | utilization | 53% | 52.08% (762,391 um2 of cells and 2,375,515 um2 of SRAM); 53.43% in release 1.0, whose clock buffers took 81,600 um2 more in the same frozen outline | `make check-final`, final-f8ab5f1 |
 | outline | 1.5:1, long side east-west, fixed at RTL freeze | 3,007.68 x 2,003.40 um core, 1.5013:1; die area a locked goal | `make check-final`, sign-off goals |
-| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-374fb68 |
-| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist | `make scan-shift-sim`, final-374fb68 |
-| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-374fb68 |
+| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-aec9214 |
+| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist | `make scan-shift-sim`, final-aec9214 |
+| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-aec9214 |
 | stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-f8ab5f1 |
 | cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database | `make check-final`, final-f8ab5f1 |
 | hold buffers | under 8% of cell area | 1,113 buffers, 1.07% (none at SRAM inputs) | `make check-final`, final-f8ab5f1 |
@@ -48,11 +48,12 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 
 ### Release 1.1
 
-Release 1.1 changes the clock tree only: the RTL (dfbf4fe), the testbench, the outline, the floorplan and the placed database are those of release 1.0.
+Release 1.1 is commit aec9214. It changes the clock tree only: the RTL (dfbf4fe), the testbench, the outline, the floorplan and the placed database are those of release 1.0.
 
 - What changed: the tree builder builds on sg13g2_buf_2; every clock buffer below the trunk takes the smallest drive that keeps its loads within 0.13 ns of slew at slow; the feeders that hold the near taps back are sg13g2_buf_2 chains at the trunk nodes, counted from timing; the SRAM lead is held on the flops' mean; clock wires are estimated on Metal4 and Metal5, where they are routed; and the repair's fanout copy repeats until no clock net is over eight loads (doc/plan.rst, Buffer sizes and feeders; runs/power_ca6cca3.rst and runs/tree_4.rst).
-- What it gained (run final-f8ab5f1 against final-ca6cca3): power 51.0 to 36.8 mW, clock buffers and gates 20.2 to 6.2 mW, setup +0.507 to +0.614 ns, hold buffers 1,692 to 1,113; hold at fast went from +0.076 to +0.065 ns, and the mean clock arrival moved (doc/integration.rst gives both releases' figures).
-- Runs: a clean-checkout `make signoff` and `signoff run signoff/beardfish_dec.toml --release` on the same database, recorded with the release commit in runs/release_1.1.rst.
+- What it gained (runs final-f8ab5f1 and release-1.1 against final-ca6cca3): power 51.0 to 36.8 mW, clock buffers and gates 20.2 to 6.2 mW, setup +0.507 to +0.614 ns, hold buffers 1,692 to 1,113; hold at fast went from +0.076 to +0.065 ns, and the mean clock arrival moved (doc/integration.rst gives both releases' figures).
+- Runs: a clean clone of aec9214 beside the project's folder was built and checked with `make signoff` on eight threads (run final-aec9214), and `signoff run signoff/beardfish_dec.toml --release` judged the same database in 11 min (run release-1.1). Both gave `SIGNOFF PASS beardfish_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults` with the locked limits compared, and every check of the project's own passed (12 of 12). Every database of the clean build equals that of run r12 by SHA-256. One blemish: the sign-off step of that `make signoff` refused to start on five stray files that the sign-off process of a stopped first attempt (commit 374fb68) had written into the new clone's build/signoff; they were removed and the twelve checking steps were run again by make on the same database, without the flow steps (runs/release_1.1.rst).
+- The first attempt was stopped because `make test-final-checks` accepted its hold-share bad input on the new database (6.27% hold share after the swap); the bad input now adds hold buffers up to 8.5% of cell area (commit aec9214).
 - Closed: every sign-off check, every target in the table above and the four goals of release 1.1.
 - Open: as listed under Open below.
 
@@ -88,6 +89,7 @@ Weaknesses:
 - Hold at fast is +0.065 ns, 15 ps above the goal of release 1.1 and 11 ps below release 1.0's.
 - The clock pin slew at typical is 92 ps against 47 ps in release 1.0; the sizing leaves about a third of the 150 ps limit for routed wires.
 - The clock estimate at the clock-tree stage takes the platform's layer values at every corner, and `make clock-power` reuses the activity of the last sign-off run, so a new tree is judged with the released netlist's gate enable rates.
+- Stopping a `make signoff` by its script leaves the sign-off process running, and it goes on writing to its absolute paths: in the first release 1.1 attempt it wrote into the next clone of the same folder. Stop every process whose working folder is the clone before reusing the folder.
 - Utilization fell to 52.08% in the frozen outline, inside the project's 53 +/- 1% but a point below the plan.
 - The fast-corner SRAM lead on the flops' mean is 0.477 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
 
@@ -101,7 +103,7 @@ It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,
 CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
-It took 1 h 57 min on this machine from a clean clone on eight threads (release 1.0): 29 min for the flow to the base GDS, 30 min for the two repair rounds, 46 min for the whole sign-off run, and 11 min for the project's checks and the views.
+For release 1.1 it took 26 min on this machine from a clean clone on eight threads for the flow to the base GDS, 18 min for the two repair rounds, and 43 min for the whole sign-off run, the project's checks and the views (release 1.0: 1 h 57 min in all).
 The flow builds the variants base and eco in build/flow, which the sign-off configuration reads; `-D flow=NAME -D final=NAME` makes it read another pair, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
