@@ -36,6 +36,7 @@ FLOW_INPUTS = \
 	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/floorplan.tcl \
 	3_3_place_gp.odb:flow/scan_stitch.tcl \
+	3_6_place_spares.odb:flow/spares.tcl \
 	4_1_cts.odb:flow/cts.mk,flow/sram_clock.tcl,flow/clock_trunk.tcl,flow/clock_feeders.tcl,flow/clock_trunk_post.tcl \
 	5_1_grt.odb:flow/route.mk
 
@@ -49,10 +50,33 @@ $(CELL_LIST)/dont_use.txt: scripts/cell_list.tcl $(wildcard $(STDCELL_VIEWS)/lib
 flow-inputs: $(CELL_LIST)/dont_use.txt
 	@sh scripts/flow_stamps.sh check $(FLOW_RESULTS) $(FLOW_INPUTS)
 
-.PHONY: synth floorplan place cts finish
-synth floorplan place cts finish: flow-inputs
+.PHONY: synth floorplan finish
+synth floorplan finish: flow-inputs
 	$(ORFS) $@
 	@sh scripts/flow_stamps.sh commit $(FLOW_RESULTS) $(FLOW_INPUTS)
+
+# Placement, then the spare clusters in its whitespace (flow/spares.tcl). The clock tree reads the
+# result as 3_place.odb.
+.PHONY: place cts spares
+place: flow-inputs
+	$(ORFS) place
+	$(MAKE) --no-print-directory spares
+	@sh scripts/flow_stamps.sh commit $(FLOW_RESULTS) $(FLOW_INPUTS)
+
+cts: place
+	$(ORFS) cts
+	@sh scripts/flow_stamps.sh commit $(FLOW_RESULTS) $(FLOW_INPUTS)
+
+SPARES_ODB = $(FLOW_RESULTS)/3_6_place_spares.odb
+spares:
+	@if [ -s $(SPARES_ODB) ] && [ $(SPARES_ODB) -nt $(FLOW_RESULTS)/3_5_place_dp.odb ]; then \
+		echo "spares: $(SPARES_ODB) is current"; \
+	else \
+		rm -f $(SPARES_ODB); \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_6_place_spares && \
+		test -s $(SPARES_ODB) && \
+		cp $(SPARES_ODB) $(FLOW_RESULTS)/3_place.odb; \
+	fi
 
 # Global routing writes the SDC that the flow's route target needs, so it runs as a step of its own.
 .PHONY: route
@@ -85,6 +109,43 @@ eco:
 	$(ORFS_FINAL) do-klayout_tech do-klayout do-gds-merged
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
 	cp $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds
+
+# Metal-only ECO on the released database (flow/eco_metal.tcl). eco/ECO/rtl.patch changes a copy of the
+# RTL, which eco-synth synthesizes alone as variant ECO_synth, for sign-off to prove the patched netlist
+# against. eco-metal applies eco/ECO/patch.tcl, the new cones mapped onto named spare cells, to the
+# released database, routes the touched nets again with the base layers held, and writes variant ECO
+# with its GDS.
+ECO ?= rehearsal
+ECO_BUILD = build/eco/$(ECO)
+ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(ECO)
+ECO_BASE ?= $(FINAL_RESULTS)/6_final
+.PHONY: eco-rtl eco-synth eco-metal
+eco-rtl:
+	rm -rf $(ECO_BUILD)/rtl
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_BUILD)/rtl
+	cd $(ECO_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO)/rtl.patch
+
+eco-synth: eco-rtl $(CELL_LIST)/dont_use.txt
+	rm -rf $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(ECO)_synth $(FLOW_BUILD)/logs/ihp-sg13g2/beardfish_dec/$(ECO)_synth
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+		FLOW_VARIANT=$(ECO)_synth VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_BUILD)/,$(RTL_FILES))" synth
+
+eco-metal:
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_BASE_PATH=$(abspath $(ECO_BASE)) ECO_PATCH=$(CURDIR)/eco/$(ECO)/patch.tcl ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill \
+		ECO_SCRIPTS_DIR=$(CURDIR)/flow \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+		FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl ECO_SCRIPTS_DIR=$(CURDIR)/flow \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+		FLOW_VARIANT=$(ECO) do-6_report
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
+		FLOW_VARIANT=$(ECO) do-klayout_tech do-klayout do-gds-merged
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
 
 # Hand-off views of the final database: routed database, GDS, netlist, abstract LEF, SPEF, SDC and Liberty
 # at each corner (one openroad session each, at most three at once), and the hand-off report
@@ -146,11 +207,16 @@ reset-x-sim:
 test-netlist-sim:
 	sh tests/test_netlist_sim.sh $(NETSIM_NETLIST) build/netsim/test
 
-# Final database: excluded cells, hold-buffer share, outline, clock gating, skew and SRAM clock lead
+# Final database: excluded cells, hold-buffer share, outline, clock gating, skew, SRAM clock lead and
+# spare cells. check-spares runs the spare-cell items alone, also on a placed database, whose
+# constraints are then given as FINAL_SDC (3_place.sdc).
 FINAL_ODB ?= $(FINAL_RESULTS)/6_final.odb
-.PHONY: check-final test-final-checks
+.PHONY: check-final check-spares test-final-checks
 check-final:
 	PROJECT_DIR=$(CURDIR) FINAL_ODB=$(FINAL_ODB) openroad -exit -no_init -threads 4 scripts/check_final.tcl
+
+check-spares:
+	PROJECT_DIR=$(CURDIR) FINAL_ODB=$(FINAL_ODB) FINAL_SECTIONS=spares openroad -exit -no_init -threads 4 scripts/check_final.tcl
 
 # Every bad database and list under tests/cases/final_checks must fail its own item
 test-final-checks:
@@ -225,9 +291,14 @@ check-power-sources:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-# Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks
-.PHONY: signoff
+# Everything from a clean checkout to GDS, then the whole sign-off run and the project's own checks.
+# The steps run under scripts/run_contained.py. It refuses to start while processes of an earlier run still
+# work in this checkout, and a stop (SIGINT, SIGTERM, SIGHUP) ends every process that the steps started.
+.PHONY: signoff signoff-steps
 signoff:
+	/usr/bin/python3 scripts/run_contained.py --checkout $(CURDIR) --label signoff -- $(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	$(MAKE) --no-print-directory cell-list
 	$(MAKE) --no-print-directory cts
 	$(MAKE) --no-print-directory route

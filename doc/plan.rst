@@ -679,7 +679,8 @@ It cannot take the synchronizer's first stage as an early copy of the release, b
 Scan
 ----
 
-Every register is a scan register, in eight chains within 10% of each other in length, stitched by placement.
+Every register of the design is a scan register, in eight chains within 10% of each other in length, stitched by placement.
+The spare flops (see Spare cells and metal-only ECOs) are outside the chains.
 ``scan_in`` and ``scan_out`` are ports of the RTL, and the RTL drives ``scan_out`` low until the chains are stitched.
 No lockup latch is used, because latches other than the clock gates are excluded.
 In shift mode both clock ports carry the 40 ns tester clock as related clocks, the link-domain registers sit at the tail of one chain, and the hop between the trees is a timed shift path with hold repair.
@@ -767,6 +768,147 @@ At the slow corner (1.08 V, 125 C) with 5% derates:
      - 16 - 7.2 - 0.48 = 8.32 ns
    * - shift mode
      - 40 ns, scan budgets of 20 ns each way
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+The base layers carry clusters of unused cells, so that a fix found after the masks are made can be built from them by changing metal and vias alone.
+A fix of this block is expected to be a control fix in one unit (a few tens of gates and a few flops), a bit of a data path, or buffers for one setup or hold path.
+The clusters are sized and placed for those.
+
+Cluster contents
+~~~~~~~~~~~~~~~~
+
+Every cluster holds the same mix, all from the cell list.
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - use
+   * - dff
+     - sg13g2_sdfrbpq_1
+     - 2
+     - a new register, with reset and scan pins as the design's flops have them
+   * - icg
+     - sg13g2_slgcp_1
+     - 1
+     - a new clock gate, with its test enable
+   * - nand2, nor2
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - 4 each
+     - any function, with the inverters
+   * - inv
+     - sg13g2_inv_2
+     - 2
+     - inversion, also on a clock net (drive 2)
+   * - buf, bufx4
+     - sg13g2_buf_2, sg13g2_buf_4
+     - 2 and 1
+     - a hold or setup fix on one path, a long new route, or a clock net
+   * - mux2
+     - sg13g2_mux2_1
+     - 2
+     - a data-path select or a register's load enable
+   * - xor2, xnor2
+     - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1 each
+     - a bit of an adder, a comparator or a parity
+   * - aoi21, oai21
+     - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 2 each
+     - AND-OR and OR-AND with two devices in series
+   * - tiehi
+     - sg13g2_tiehi
+     - 1
+     - a constant 1 (a reset or enable held inactive)
+   * - tielo
+     - sg13g2_tielo
+     - 7
+     - the ties that hold the spare inputs
+
+That is 25 spare cells, 7 ties and 422.8 um2 a cluster.
+No excluded cell is among them, and no drive-1 buffer or inverter, so every spare buffer and inverter can serve on a clock net.
+
+Number and place
+~~~~~~~~~~~~~~~~
+
+A spare can only serve a path if the new routes to it fit in that path's slack.
+At the slow corner, with the platform's signal wire values (2.07 ohm/um and 0.173 fF/um, 12% more capacitance for maximum RC) and the 5% derate, a drive-1 NAND2 that drives a new route of L um into a gate input takes about 0.09 + 0.00157 L ns, of which the wire's own RC is 0.04 ns at 500 um.
+A patched cone usually needs one route out to a cluster and one route back, and up to three spare levels, so it adds about 0.26 + 2 x 0.00157 D ns when the cluster lies D um from the registers that it joins.
+On the release 1.1 database, 80% of the registers of the control units (ingress, CIC, compensator, corner-turn and output) have at least 2.0 ns of setup slack at the slow corner, with a median of 5.2 ns (run spares-probe).
+Holding the patched cone to 2.0 ns gives D = 554 um, and the reach is set at 500 um Manhattan, centre to centre, from every flop to the centroid of a cluster.
+The routes are priced on Metal2 to Metal4, which the ECO routes on.
+
+The model holds only when a strong cell drives the long routes.
+An sg13g2_o21ai_1 driving 500 um gives 1.5 ns of slew at its own pin, and an sg13g2_a21oi_1 or sg13g2_xor2_1 1.1 ns of delay, so a patch keeps those cells inside the cluster and sends a route of more than about 200 um through the cluster's sg13g2_buf_4 or sg13g2_buf_2.
+The route out of a design net also loads that net: 500 um on the output of an sg13g2_sdfrbpq_1 slows it from 0.30 to 0.71 ns at slow, for every other load too, so the ECO stage times the whole design again and stops on any miss.
+A cone with less slack reaches less far: 0.26 + 2 x 0.00157 D must stay within its slack, which gives 236 um at 1.0 ns and 76 um at 0.5 ns.
+Such a cone needs a cluster close by, a retimed fix (an added register stage) or new base layers.
+The distance is Manhattan and does not see the SRAM rows, which block Metal2 to Metal4, so a cluster across an SRAM row is farther by route: 15 flops near (1,930, 1,220) um are 475 to 500 um from cluster spare_c5r2a but about 1,000 um from it by route, and have nearer clusters on their own side.
+
+The clusters follow the flops rather than a regular grid, because the flops are far from even: the upper band holds about half of them, and most of the lower band's west half holds none.
+The core is cut into 9 x 6 fields of 334.2 x 333.9 um.
+A field with at least 20 flops gets one cluster for every 400 flops it holds, started (so 401 flops get two), and each cluster is placed at the centroid of its share of the field's flops, the shares being split along x.
+A field with fewer than 20 flops leaves them to the clusters of its neighbours.
+On the release 1.1 placement that gives 34 clusters.
+
+Insertion
+~~~~~~~~~
+
+flow/spares.tcl runs as a stage of its own between detailed placement and the clock tree, on the placed database of release 1.1 with every other cell locked, and writes 3_6_place_spares.odb, which the tree builder reads as 3_place.odb.
+The spares go into the whitespace beside their centres, and the legalizer moves nothing else.
+Placing the design again with them was not needed: the placement had room at every centre (the largest move of a spare was 39 um), and the placement of 1.0 and 1.1 stays as it was signed off.
+Spares never lie under the SRAMs or their halos, where Metal1 to Metal4 are blocked, because the halos are hard placement blockages.
+
+Every spare input is tied low by a tie cell of its own cluster, at most eight inputs to a tie because of Liberty's fanout limit.
+A spare output is left unconnected.
+A spare flop therefore has its data, scan data, scan enable, clock and reset pins low: it sits in reset, clocks nothing and drives 0, and it is on no clock net and in no scan chain.
+A spare clock gate has its clock, enable and test enable low.
+
+Spares are kept out of reach of the rest of the flow.
+They are added after the scan chains are stitched, so the stitcher never sees them.
+They are FIRM, so no later legalization (feeders, repair, ECOs) moves them, and the combinational spares and the tie nets are dont_touch, so no repair sizes, buffers or removes them.
+The spare flops and clock gates are left without dont_touch, because the tree builder stops on a dont_touch register (ODB-0370), but nothing selects them: the tree builder sees only the nets that are traced from the clock ports, and repair sees no path through a constant.
+Filler cells only fill empty sites, so they never cover a spare.
+
+Cost
+~~~~
+
+The 34 clusters hold 1,088 cells and 14,374 um2, 1.9% of the standard-cell area, which lies in the usual 1 to 2%.
+The count is set by the reach and by one cluster per 400 flops, and a flop has two to four clusters within 500 um, so a fix of a few tens of gates and a few flops can draw on more than one cluster.
+Utilization rises from 52.08% in release 1.1 to the figure in the table of release 1.2, inside the frozen outline and under the plan's 53%.
+The spares leak at every corner and switch never, so their power is their leakage.
+
+Using a spare flop adds one load to a ``clk_core`` leaf.
+The ECO takes a leaf of the same clock tree as the registers that the new flop joins, with fewer than eight loads so that the fanout limit holds, driven within 100 um of the spare, and among those the one whose flops arrive closest to those registers at slow.
+A buffer's delay grows by about 2.3 ps per fF at slow, and the pin and its wire add 2.7 fF and 0.16 fF/um, so a leaf driven 30 um away slows its flops by about 18 ps and one 100 um away by about 43 ps, against the 47 ps that release 1.1 leaves under the spread bound (0.438 of 0.485 ns).
+The whole leaf is routed again, so its other flops move too, and sign-off of the ECO judges the spread again.
+The flop's reset goes to a net with room in the reset tree of the registers that it joins, because about half of the reset nets already carry eight loads.
+The ECO stage stops on any touched net with more than eight loads.
+It stays outside the scan chains unless the patch also cuts a chain and puts it in (scan data from the previous flop, scan enable from a ``scan_en`` net, its output to the next flop's scan data), which is a change of metal alone and lengthens that chain by one, well inside the 10% balance.
+Left outside, its faults are not tested, which the ECO's record must state.
+
+Metal-only ECOs
+~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so a fix is written as a patch file (eco/NAME/patch.tcl) beside the RTL change (eco/NAME/rtl.patch, applied to a copy of rtl/).
+The patch maps the new RTL's changed cones onto named spares and names the wires to cut: it makes new nets, moves spare pins from their ties onto them, and moves design pins between nets.
+``make eco-synth ECO=NAME`` synthesizes the changed RTL alone, and ``make eco-metal ECO=NAME`` applies the patch to the released database with flow/eco_metal.tcl.
+The stage refuses any patch that adds, removes, resizes or moves a cell, frees the spares it uses from dont_touch, routes only the nets whose pins changed (global routing in incremental mode on Metal2 to Metal4, then detailed routing), runs fill, which finds nothing to fill, and writes variant NAME with its GDS.
+A diode would change the base layers, so antenna violations are repaired by jumpers to a higher layer only, and the stage stops if any remain.
+At 200 um of Metal2 or Metal3 into a flop's data pin (0.226 um2 of gate), a route is near the ratio of 200, so long routes into gates need the jumpers.
+The stage then extracts the patched database and stops on any setup or hold miss at either corner.
+
+A metal-only change keeps every mask up to and including the contacts (Activ, GatPoly, the implants, Cont and the rest of the front end) and changes seven masks: Metal1 (only the landing of a Via1 on a cell pin), Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+The patch routes on Metal2 to Metal4, so Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the grid and the chip's straps, stay as released.
+Read back from the routed database, the clock nets' wider-spacing rule shows the detailed router about a hundred spacing markers, and a patch of no change then rerouted 30 clock nets and their neighbours across the core, Metal5 included.
+The stage therefore takes the non-default rules off every net that the patch does not touch before it routes, so that those nets keep their wires exactly; sign-off holds every net to the LEF's spacing in any case.
+The sign-off configuration of an ECO (signoff/beardfish_dec_eco_NAME.toml) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (Via4 and above).
+Its synthesized netlist is the changed RTL's, so that equivalence proves the patched netlist against the new function.
+Sign-off's equivalence matches the spare flop to the new RTL register by function, so the spare keeps its name.
 
 RTL freeze
 ----------

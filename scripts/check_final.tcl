@@ -52,11 +52,11 @@ set sdc_path [expr {[info exists ::env(FINAL_SDC)] ? $::env(FINAL_SDC) : "[file 
 set cell_list_dir [expr {[info exists ::env(CELL_LIST_DIR)] ? $::env(CELL_LIST_DIR) : [file join $project_dir build flow cells]}]
 set gating_path [expr {[info exists ::env(GATING_LIST)] ? $::env(GATING_LIST) : [file join $project_dir scripts clock_gating.txt]}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set sections {cells hold outline gating clocks}
+set sections {cells hold outline gating clocks spares}
 if {[info exists ::env(FINAL_SECTIONS)]} {
     set sections $::env(FINAL_SECTIONS)
     foreach section $sections {
-        if {$section ni {cells hold outline gating clocks}} {
+        if {$section ni {cells hold outline gating clocks spares}} {
             puts "check_final: FAIL unknown section '$section' in FINAL_SECTIONS"
             exit 1
         }
@@ -420,10 +420,15 @@ if {"gating" in $sections} {
         set gated_flops 0
         set unclocked {}
         set groups [dict create]
+        set spare_flops 0
         foreach cell [all_registers -edge_triggered -cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL"} { error "register [get_full_name $cell] is not in the database" }
             if {[[$inst getMaster] isBlock]} continue
+            if {[string match spare_* [plain [$inst getName]]] && ![dict exists $reached [$inst getId]]} {
+                incr spare_flops
+                continue
+            }
             incr flops
             if {![dict exists $reached [$inst getId]]} {
                 lappend unclocked [plain [$inst getName]]
@@ -434,8 +439,9 @@ if {"gating" in $sections} {
             }
         }
         if {!$flops} { error "the database has no flop" }
+        puts "check_final: $spare_flops unused spare flops left out, because their clock pins are tied low (the spares section checks them)"
         result [expr {![llength $unclocked]}] "flops on a clock" \
-            "[llength $unclocked] of $flops flops not reached from a clock port[expr {[llength $unclocked] ? {: } : {}}][join [lrange $unclocked 0 9] {, }]"
+            "[llength $unclocked] of $flops flops not reached from a clock port, $spare_flops unused spare flops left out[expr {[llength $unclocked] ? {: } : {}}][join [lrange $unclocked 0 9] {, }]"
 
         # Match each ungated group with a reason
         set used [dict create]
@@ -545,9 +551,19 @@ if {"clocks" in $sections} {
         sta::worst_slack_cmd max
 
         # Collect each register clock pin's arrival by clock and corner
+        set clocked [dict create]
+        foreach sink $clock_sinks {
+            dict set clocked [[[lindex $sink 2] getInst] getId] 1
+        }
         set arrivals [dict create]
         set flop_pins 0
+        set spare_pins 0
         foreach pin [sta::all_registers -clock_pins] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {[string match spare_* [plain [$inst getName]]] && ![dict exists $clocked [$inst getId]]} {
+                incr spare_pins
+                continue
+            }
             set vertex [lindex [$pin vertices] 0]
             set kind [expr {[[[$pin instance] cell] name] eq $sram_master ? "sram" : "flop"}]
             if {$kind eq "flop"} { incr flop_pins }
@@ -569,12 +585,14 @@ if {"clocks" in $sections} {
             }
         }
 
+        puts "check_final: $spare_pins clock pins of unused spare flops left out, because they are tied low (the spares section checks them)"
         foreach corner {slow fast} {
             set timed 0
             dict for {key entries} $arrivals {
                 if {[lindex $key 1] eq $corner && [lindex $key 2] eq "flop"} { incr timed [llength $entries] }
             }
-            result [expr {$timed == $flop_pins}] "clock arrivals $corner" "$timed of $flop_pins flop clock pins have a propagated arrival"
+            result [expr {$timed == $flop_pins}] "clock arrivals $corner" \
+                "$timed of $flop_pins flop clock pins have a propagated arrival, $spare_pins clock pins of unused spare flops left out"
         }
 
         foreach clock [lsort [lmap entry $clock_ports { lindex $entry 0 }]] {
@@ -623,6 +641,340 @@ if {"clocks" in $sections} {
         }
     } message]} {
         result 0 "skew" "cannot complete: $message"
+    }
+}
+
+# 6. Spare cells
+# A cluster is complete when it holds exactly the mix below, named <cluster>_<kind>_<index>, and its
+# tie cells. Every spare input must sit on a tie net of its own cluster and every output must be left
+# open, so that no spare takes part in the logic until an ECO wires it in.
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [microns [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]]
+}
+
+proc overlaps {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+proc listed {found} {
+    return "[expr {[llength $found] ? {: } : {}}][join [lrange $found 0 9] {, }]"
+}
+
+proc faults_found {faults} {
+    switch [llength $faults] {
+        0 { return "no fault" }
+        1 { return "1 fault[listed $faults]" }
+        default { return "[llength $faults] faults[listed $faults]" }
+    }
+}
+
+if {"spares" in $sections} {
+    if {[catch {
+        # Required mix: kind, master and count
+        set cluster_mix {
+            dff   sg13g2_sdfrbpq_1 2
+            icg   sg13g2_slgcp_1   1
+            nand2 sg13g2_nand2_1   4
+            nor2  sg13g2_nor2_1    4
+            inv   sg13g2_inv_2     2
+            buf   sg13g2_buf_2     2
+            bufx4 sg13g2_buf_4     1
+            mux2  sg13g2_mux2_1    2
+            xor2  sg13g2_xor2_1    1
+            xnor2 sg13g2_xnor2_1   1
+            aoi21 sg13g2_a21oi_1   2
+            oai21 sg13g2_o21ai_1   2
+            tiehi sg13g2_tiehi     1
+        }
+        set tie_master sg13g2_tielo
+        set kinds [concat [lmap {kind master count} $cluster_mix { set kind }] tielo]
+
+        # Group the spares by cluster
+        set clusters [dict create]
+        set misnamed {}
+        foreach inst [$block getInsts] {
+            set name [plain [$inst getName]]
+            if {![string match spare_* $name]} continue
+            set kind ""
+            if {[regexp {^(spare_c[0-9]+r[0-9]+[a-z])_([a-z0-9_]+)$} $name -> cluster suffix]} {
+                foreach candidate $kinds {
+                    if {[regexp "^${candidate}_\(\[0-9\]+\)\$" $suffix -> index]} { set kind $candidate }
+                }
+            }
+            if {$kind eq ""} {
+                lappend misnamed $name
+            } else {
+                dict lappend clusters $cluster [list $inst $kind $index]
+            }
+        }
+        if {![dict size $clusters] && ![llength $misnamed]} { error "the database holds no spare cell" }
+        set spares {}
+        dict for {cluster members} $clusters {
+            foreach member $members { lappend spares [list $cluster {*}$member] }
+        }
+
+        # Compare each cluster with the mix
+        set complete {}
+        set faults {}
+        foreach cluster [lsort -dictionary [dict keys $clusters]] {
+            set found {}
+            set ties 0
+            foreach member [dict get $clusters $cluster] {
+                lassign $member inst kind index
+                lappend found [list $kind $index [[$inst getMaster] getName]]
+                if {$kind eq "tielo"} { incr ties }
+            }
+            set expected {}
+            foreach {kind master count} $cluster_mix {
+                for {set index 0} {$index < $count} {incr index} { lappend expected [list $kind $index $master] }
+            }
+            for {set index 0} {$index < $ties} {incr index} { lappend expected [list tielo $index $tie_master] }
+            set missing {}
+            foreach entry $expected {
+                if {$entry ni $found} { lappend missing "[lindex $entry 0]_[lindex $entry 1] ([lindex $entry 2])" }
+            }
+            set extra {}
+            foreach entry $found {
+                if {$entry ni $expected} { lappend extra "[lindex $entry 0]_[lindex $entry 1] ([lindex $entry 2])" }
+            }
+            if {[llength $missing]} { lappend faults "$cluster lacks [join $missing {, }]" }
+            if {[llength $extra]} { lappend faults "$cluster also holds [join $extra {, }]" }
+            if {!$ties} { lappend faults "$cluster has no $tie_master" }
+            if {$ties && ![llength $missing] && ![llength $extra]} { lappend complete $cluster }
+        }
+        foreach name $misnamed { lappend faults "$name follows no spare name" }
+        set mix_cells [tcl::mathop::+ {*}[lmap {kind master count} $cluster_mix { set count }]]
+        result [expr {![llength $faults]}] "spare clusters" \
+            "[llength $complete] of [dict size $clusters] clusters hold the mix of $mix_cells cells and their ties, [llength $misnamed] spares misnamed[listed $faults]"
+
+        # Check that every spare input sits on a tie net of its own cluster
+        set tie_fanout 8
+        set faults {}
+        set inputs 0
+        set tie_nets [dict create]
+        foreach spare $spares {
+            lassign $spare cluster inst kind
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} continue
+                incr inputs
+                set pin "[plain [$inst getName]]/[[$iterm getMTerm] getName]"
+                set net [$iterm getNet]
+                if {$net eq "NULL"} {
+                    lappend faults "$pin is open"
+                    continue
+                }
+                set net_name [plain [$net getName]]
+                if {![regexp "^${cluster}_tie_\[0-9\]+\$" $net_name]} { lappend faults "$pin is on $net_name, not on a tie net of $cluster" }
+                if {[dict exists $tie_nets $net_name]} continue
+                dict set tie_nets $net_name 1
+                set drivers {}
+                set loads 0
+                foreach other [$net getITerms] {
+                    set owner [plain [[$other getInst] getName]]
+                    if {[$other isOutputSignal]} {
+                        lappend drivers "$owner ([[[$other getInst] getMaster] getName])"
+                    } elseif {[string match ${cluster}_* $owner]} {
+                        incr loads
+                    } else {
+                        lappend faults "$net_name also loads $owner/[[$other getMTerm] getName]"
+                    }
+                }
+                if {[llength [$net getBTerms]]} { lappend faults "$net_name reaches a port" }
+                if {[llength $drivers] != 1 || ![string match "${cluster}_tielo_* ($tie_master)" [lindex $drivers 0]]} {
+                    lappend faults "$net_name is driven by [expr {[llength $drivers] ? [join $drivers { and }] : {nothing}}]"
+                }
+                if {$loads > $tie_fanout} { lappend faults "$net_name has $loads loads, more than $tie_fanout" }
+            }
+        }
+        result [expr {![llength $faults]}] "spare inputs on ties" \
+            "$inputs spare inputs on [dict size $tie_nets] nets, [faults_found $faults]"
+
+        # Check that every spare output is left open
+        set faults {}
+        set outputs 0
+        foreach spare $spares {
+            lassign $spare cluster inst kind
+            if {$kind eq "tielo"} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                incr outputs
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                set others [expr {[llength [$net getITerms]] - 1}]
+                set ports [llength [$net getBTerms]]
+                if {$others || $ports} {
+                    lappend faults "[plain [$inst getName]]/[[$iterm getMTerm] getName] on [plain [$net getName]] with $others more pins and $ports ports"
+                }
+            }
+        }
+        result [expr {![llength $faults]}] "spare outputs open" \
+            "[expr {$outputs - [llength $faults]}] of $outputs spare outputs unconnected or without a load[listed $faults]"
+
+        # Find each cluster's centroid and spread
+        set spread_limit 60.0
+        set centroids [dict create]
+        set worst_spread 0.0
+        set worst_member ""
+        set faults {}
+        dict for {cluster members} $clusters {
+            set sum_x 0
+            set sum_y 0
+            foreach member $members {
+                lassign [centre_of [lindex $member 0]] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set centroid [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+            dict set centroids $cluster $centroid
+            foreach member $members {
+                set name [plain [[lindex $member 0] getName]]
+                set spread [distance [centre_of [lindex $member 0]] $centroid]
+                if {$spread > $worst_spread} {
+                    set worst_spread $spread
+                    set worst_member $name
+                }
+                if {$spread > $spread_limit} { lappend faults [format "%s %.1f um" $name $spread] }
+            }
+        }
+        result [expr {![llength $faults]}] "spare cluster spread" \
+            [format "%d of %d spares farther than %.0f um from their cluster's centroid, worst %.1f um (%s)%s" \
+                [llength $faults] [llength $spares] $spread_limit $worst_spread $worst_member [listed $faults]]
+
+        # Measure each flop's distance to the complete clusters
+        set reach_limit 500.0
+        set flops 0
+        set total 0.0
+        set worst 0.0
+        set worst_flop ""
+        array set served {0 0 1 0 2 0 3 0}
+        set beyond {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$master isSequential] || [$master getName] in $clock_gates} continue
+            if {[string match spare_* [plain [$inst getName]]]} continue
+            incr flops
+            set centre [centre_of $inst]
+            set nearest ""
+            set near 0
+            foreach cluster $complete {
+                set reach [distance $centre [dict get $centroids $cluster]]
+                if {$nearest eq "" || $reach < $nearest} { set nearest $reach }
+                if {$reach <= $reach_limit} { incr near }
+            }
+            incr served([expr {min($near, 3)}])
+            if {$nearest eq ""} continue
+            set total [expr {$total + $nearest}]
+            if {$nearest > $worst} {
+                set worst $nearest
+                set worst_flop [plain [$inst getName]]
+            }
+            if {$nearest > $reach_limit} { lappend beyond [format "%s %.1f um" [plain [$inst getName]] $nearest] }
+        }
+        if {!$flops} { error "the database has no flop" }
+        if {![llength $complete]} {
+            result 0 "spare reach" "no complete cluster serves the $flops flops"
+        } else {
+            figure spare_reach_worst_um [format %.1f $worst]
+            puts [format "check_final: nearest complete cluster %.1f um from a flop on average, %.1f um at worst (%s)" \
+                [expr {$total / $flops}] $worst $worst_flop]
+            puts [format "check_final: flops with 0, 1, 2 and 3 or more complete clusters within %.0f um: %d, %d, %d, %d" \
+                $reach_limit $served(0) $served(1) $served(2) $served(3)]
+            result [expr {![llength $beyond]}] "spare reach" \
+                [format "%d of %d flops farther than %.0f um from a complete cluster, worst %.1f um (%s)%s" \
+                    [llength $beyond] $flops $reach_limit $worst $worst_flop [listed $beyond]]
+        }
+
+        # Derive the regions from the SRAM matrix and its halos
+        # The west region ends at the hard halo of the west SRAM column, and the bands split at the
+        # middle SRAM row's centre.
+        set srams {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+        }
+        if {[llength $srams] != 9} { error "found [llength $srams] SRAMs, not 9" }
+        set halos {}
+        foreach blockage [$block getBlockages] {
+            if {![$blockage isSoft]} { lappend halos [$blockage getBBox] }
+        }
+        set west_column [tcl::mathfunc::min {*}[lmap inst $srams { [$inst getBBox] xMin }]]
+        set rows [lsort -integer -unique [lmap inst $srams { [$inst getBBox] yMin }]]
+        if {[llength $rows] != 3} { error "the SRAMs stand in [llength $rows] rows, not 3" }
+        set west_edge ""
+        foreach inst $srams {
+            if {[[$inst getBBox] xMin] != $west_column} continue
+            foreach halo $halos {
+                if {[overlaps $halo [$inst getBBox]] && ($west_edge eq "" || [$halo xMin] < $west_edge)} { set west_edge [$halo xMin] }
+            }
+        }
+        if {$west_edge eq ""} { error "no hard halo covers the west SRAM column" }
+        set split_y [expr {[lindex $rows 1] + [[[lindex $srams 0] getMaster] getHeight] / 2}]
+        puts [format "check_final: west region below x = %.2f um, bands split at y = %.2f um" [microns $west_edge] [microns $split_y]]
+
+        # Check placement against the core, the SRAMs and their halos
+        set core [$block getCoreArea]
+        set faults {}
+        set area 0.0
+        set count [dict create]
+        foreach spare $spares {
+            lassign $spare cluster inst kind
+            set name [plain [$inst getName]]
+            set box [$inst getBBox]
+            set master [$inst getMaster]
+            set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+            if {[$inst getPlacementStatus] ne "FIRM"} { lappend faults "$name is [$inst getPlacementStatus]" }
+            if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+                lappend faults "$name is outside the core"
+            }
+            foreach sram $srams {
+                if {[overlaps $box [$sram getBBox]]} { lappend faults "$name overlaps [plain [$sram getName]]" }
+            }
+            foreach halo $halos {
+                if {[overlaps $box $halo]} { lappend faults "$name overlaps a hard halo" }
+            }
+            lassign [centre_of $inst] x y
+            set region [expr {$x < $west_edge ? "west" : ($y >= $split_y ? "upper" : "lower")}]
+            dict incr count [list $kind $region]
+            dict incr count [list all $region]
+        }
+        puts [format "check_final: %-6s %6s %6s %6s" spares west upper lower]
+        foreach kind [concat $kinds all] {
+            set counts {}
+            foreach region {west upper lower} {
+                lappend counts [expr {[dict exists $count [list $kind $region]] ? [dict get $count [list $kind $region]] : 0}]
+            }
+            puts [format "check_final: %-6s %6d %6d %6d" $kind {*}$counts]
+        }
+        result [expr {![llength $faults]}] "spare placement" \
+            "[llength $spares] spares checked for FIRM status, the core, [llength $srams] SRAMs and [llength $halos] hard halos, [faults_found $faults]"
+
+        # Check the spare masters against the cell list
+        set excluded [read_names [file join $cell_list_dir excluded_cells.txt]]
+        set banned [read_names [file join $cell_list_dir clock_banned.txt]]
+        set faults {}
+        foreach spare $spares {
+            set inst [lindex $spare 1]
+            set master [[$inst getMaster] getName]
+            if {$master in $excluded} { lappend faults "[plain [$inst getName]] ($master) is excluded" }
+            if {$master in $banned} { lappend faults "[plain [$inst getName]] ($master) is banned on clock nets" }
+        }
+        result [expr {![llength $faults]}] "spare masters" \
+            "[llength $faults] of [llength $spares] spares on an excluded cell or on [join $banned {, }][listed $faults]"
+
+        # Report the spare share of cell area
+        if {$cell_area <= 0.0} { error "the database has no standard cell" }
+        figure spare_clusters [dict size $clusters]
+        figure spare_cells [llength $spares]
+        figure spare_area_um2 [format %.0f $area]
+        figure spare_share_pct [format %.2f [expr {100.0 * $area / $cell_area}]]
+        puts [format "check_final: %d spare clusters, %d spares, %.0f um2, %.2f%% of %.0f um2 of standard cells" \
+            [dict size $clusters] [llength $spares] $area [expr {100.0 * $area / $cell_area}] $cell_area]
+    } message]} {
+        result 0 "spares" "cannot complete: $message"
     }
 }
 

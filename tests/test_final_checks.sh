@@ -94,6 +94,13 @@ bad_database core_turned outline "aspect"
 bad_database gate_bypass gating "ungated flops with a reason"
 bad_database sram_lead clocks "SRAM clock lead clk_core"
 bad_database link_skew clocks "skew clk_link slow"
+bad_database spare_removed spares "spare clusters"
+bad_database spare_input_live spares "spare inputs on ties"
+bad_database spare_output_live spares "spare outputs open"
+bad_database spare_strayed spares "spare cluster spread"
+bad_database spare_reach spares "spare reach"
+bad_database spare_unfixed spares "spare placement"
+bad_database spare_drive1 spares "spare masters"
 
 # Bad clock-gating lists
 bad_list() {
@@ -130,6 +137,22 @@ if [ $? -ne 0 ] && grep -q "FAIL excluded cells (cannot complete" "$out/empty_ce
     pass "empty_cell_list fails 'excluded cells'"
 else
     fail "empty_cell_list (see $out/empty_cell_list.log)"
+fi
+
+# Expect a database without spares to fail, never to pass
+echo "test-final-checks: no spares"
+if BAD_CASE=no_spares BAD_IN="$out/base.odb" BAD_OUT="$out/no_spares.odb" \
+        openroad -exit -no_init -threads 4 "$cases/bad_database.tcl" > "$out/no_spares.make.log" 2>&1 \
+        && [ -f "$out/no_spares.odb" ]; then
+    check FINAL_ODB="$out/no_spares.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS=spares > "$out/no_spares.log" 2>&1
+    if [ $? -ne 0 ] && grep -q "FAIL spares (cannot complete" "$out/no_spares.log"; then
+        pass "no_spares fails 'spares'"
+    else
+        fail "no_spares (see $out/no_spares.log)"
+    fi
+    rm -f "$out/no_spares.odb"
+else
+    fail "no_spares could not be made (see $out/no_spares.make.log)"
 fi
 
 echo "test-final-checks: $passed passed, $failed failed"

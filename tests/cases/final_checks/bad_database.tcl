@@ -18,6 +18,27 @@ proc first_instance {prefix} {
     error "no instance named $prefix..."
 }
 
+proc first_spare {kind} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^spare_c\[0-9\]+r\[0-9\]+\[a-z\]_${kind}_\[0-9\]+\$" [plain [$inst getName]]]} { return $inst }
+    }
+    error "no spare $kind"
+}
+
+# Clear the spare's dont_touch and that of its nets, as an ECO must before it edits a spare
+proc release {inst} {
+    $inst setDoNotTouch 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+    }
+    return $inst
+}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc new_cell {name master x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     $inst setLocation $x $y
@@ -138,6 +159,104 @@ switch -- $case {
         }
         $clock connect $net
         puts "bad_database: [plain [$flop getName]] clocked through 24 sg13g2_buf_2"
+    }
+    spare_removed {
+        # Delete one spare NAND of one cluster
+        set spare [release [first_spare nand2]]
+        puts "bad_database: [plain [$spare getName]] deleted"
+        odb::dbInst_destroy $spare
+    }
+    spare_input_live {
+        # Move one spare input from its tie onto a live register output
+        set spare [release [first_spare nand2]]
+        set flop [first_instance {u_ingress.ring[}]
+        set input [$spare findITerm A]
+        set net [[$flop findITerm Q] getNet]
+        $input disconnect
+        $input connect $net
+        puts "bad_database: [plain [$spare getName]]/A moved onto [plain [$net getName]]"
+    }
+    spare_output_live {
+        # Drive one register input from a spare NAND, as a metal ECO would
+        set spare [release [first_spare nand2]]
+        set flop [first_instance {u_ingress.ring[}]
+        set input [$flop findITerm D]
+        $input disconnect
+        set net [odb::dbNet_create $block bad_spare_eco]
+        [$spare findITerm Y] connect $net
+        $input connect $net
+        puts "bad_database: [plain [$flop getName]]/D driven by [plain [$spare getName]]/Y"
+    }
+    spare_strayed {
+        # Move one spare 100 um east of its cluster
+        set spare [first_spare inv]
+        lassign [$spare getLocation] x y
+        set x [expr {min($x + [ord::microns_to_dbu 100.0], [$core xMax] - [[$spare getMaster] getWidth])}]
+        $spare setPlacementStatus PLACED
+        $spare setLocation $x $y
+        $spare setPlacementStatus FIRM
+        puts "bad_database: [plain [$spare getName]] moved to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um"
+    }
+    spare_reach {
+        # Break every cluster within 500 um of one register by deleting a NAND from each
+        set flop ""
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isBlock] && [$master isSequential] && ![string match *gcp_* [$master getName]]
+                && ![string match spare_* [$inst getName]]} {
+                set flop $inst
+                break
+            }
+        }
+        if {$flop eq ""} { error "no register" }
+        set members [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp {^(spare_c[0-9]+r[0-9]+[a-z])_} [plain [$inst getName]] -> cluster]} {
+                dict lappend members $cluster $inst
+            }
+        }
+        lassign [centre_of $flop] flop_x flop_y
+        set broken 0
+        dict for {cluster insts} $members {
+            set sum_x 0
+            set sum_y 0
+            foreach inst $insts {
+                lassign [centre_of $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+            }
+            set reach [expr {abs($sum_x / [llength $insts] - $flop_x) + abs($sum_y / [llength $insts] - $flop_y)}]
+            if {$reach > [ord::microns_to_dbu 500.0]} continue
+            odb::dbInst_destroy [release [$block findInst ${cluster}_nand2_0]]
+            incr broken
+        }
+        puts "bad_database: $broken clusters within 500 um of [plain [$flop getName]] lost a NAND"
+    }
+    spare_unfixed {
+        # Release one spare to the legalizer
+        set spare [first_spare buf]
+        $spare setPlacementStatus PLACED
+        puts "bad_database: [plain [$spare getName]] PLACED"
+    }
+    spare_drive1 {
+        # Swap one spare inverter for a drive-1 inverter
+        set spare [release [first_spare inv]]
+        puts "bad_database: [plain [$spare getName]] [[$spare getMaster] getName] -> sg13g2_inv_1"
+        $spare swapMaster [$db findMaster sg13g2_inv_1]
+    }
+    no_spares {
+        # Delete every spare and its tie nets
+        set deleted 0
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} {
+                odb::dbInst_destroy [release $inst]
+                incr deleted
+            }
+        }
+        foreach net [$block getNets] {
+            if {[string match spare_* [$net getName]]} { odb::dbNet_destroy $net }
+        }
+        puts "bad_database: $deleted spares deleted"
     }
     default {
         error "unknown case '$case'"
