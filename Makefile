@@ -146,6 +146,7 @@ eco-metal:
 		FLOW_VARIANT=$(ECO) do-klayout_tech do-klayout do-gds-merged
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
+	python3 scripts/eco_masks.py $(ECO_BASE).def $(ECO_RESULTS)/6_final.def
 
 # Hand-off views of the final database: routed database, GDS, netlist, abstract LEF, SPEF, SDC and Liberty
 # at each corner (one openroad session each, at most three at once), and the hand-off report

@@ -250,6 +250,83 @@ The spread bound and the SRAM lead rule did not change.
      - None needed: the estimate only sets sizes and feeder counts. The routed database is timed at the extracted slow and fast corners, where the balance stage and sign-off judge the spread and the lead.
      - run final-f8ab5f1
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 1.2 added spare cells and a metal-only ECO procedure, so the new section of the specification and the ECO stage (flow/spares.tcl, flow/eco_metal.tcl, the rehearsal patch and its sign-off configuration) were read by a reader who had no part in them, with only the requirements, that section and those files.
+The reader queried the placed database with spares and timed cells from the Liberty, and reported S1 to S8.
+S9 to S12 are the other cases that the reading was asked to work through, where it found no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Every spare gate and tie net is dont_touch, and the ECO stage did not clear it, so the rehearsal's first move (spare_c0r3b_dff_0/D off its tie) stopped with ODB-0372, and every patch would.
+     - high
+     - The stage clears dont_touch on the spares and tie nets before the patch and sets it again on the unused spares and the tie nets after it.
+     - run eco-rehearsal (make eco-metal ECO=rehearsal)
+   * - S2
+     - The reset net of u_cic.stat_shot_done (8 loads) would take the new flop's reset as a ninth load, over Liberty's fanout limit; 101 of 209 reset nets and 528 of 973 scan-enable nets already carry 8.
+     - medium
+     - A new flop takes its clock and reset from a net with room in the same buffer tree (eco_tree_net), and the stage stops on any touched net over 8 loads.
+     - run eco-rehearsal: reset on net17051 (4 loads); sign-off electrical of the rehearsal
+   * - S3
+     - The reach assumes a NAND2 drives each route: an sg13g2_o21ai_1 driving 500 um gives 1.5 ns of slew at its pin, and 97 fF of new route on a design flop's output slows it from 0.30 to 0.71 ns for its other loads.
+     - medium
+     - The specification sends routes over about 200 um through the cluster's buffers, and the stage extracts and times the patched database and stops on any setup or hold miss.
+     - run eco-rehearsal (patched slack reported by the stage and by sign-off slack)
+   * - S4
+     - 20% of the control registers have less than 2.0 ns of slack, for which the reach shrinks (236 um at 1.0 ns, 76 um at 0.5 ns), and six u_ctrn flops near (660, 368) um have only one cluster within 500 um.
+     - medium
+     - The specification states the shorter reach and the fallbacks (a nearer cluster, an added register stage, or new base layers), and make check-final prints how many flops have one, two or three clusters in reach.
+     - make check-spares (6 flops with one cluster, 262 with two, 5,711 with three or more)
+   * - S5
+     - The clock leaf was chosen by distance alone, without a limit; a leaf driven 100 um away slows its flops by about 43 ps against 47 ps left under the spread bound, and the whole leaf is routed again.
+     - medium
+     - The leaf is taken from the register's own clock tree, with room, driven within 100 um and closest in arrival, or else the nearest; sign-off of the ECO judges the spread and slack again.
+     - run eco-rehearsal: the output register's own leaf (arrival offset 0), driven 128 um away, no leaf with room within 100 um
+   * - S6
+     - No diode may be added, and a route of about 226 um of Metal2 or Metal3 into a flop's data pin reaches the antenna ratio of 200, but the stage only warned.
+     - medium
+     - The stage repairs with jumpers only (repair_antennas -jumper_only) and stops if any violation remains.
+     - run eco-rehearsal (0 antenna violations) and its sign-off antenna check
+   * - S7
+     - The reach is Manhattan and does not see the SRAM rows: 15 flops near (1,930, 1,220) um are 475 to 500 um from spare_c5r2a but about 1,000 um from it by route.
+     - low
+     - The specification says so; those flops have nearer clusters on their own side.
+     - make check-spares
+   * - S8
+     - The specification called every spare gate dont_touch, while the clock gates are not, and gave the spare share against the area before the clock tree.
+     - note
+     - Text corrected: the combinational spares and tie nets are dont_touch, the flops and clock gates are not; 1.85% of the final cell area.
+     - make check-spares on the final database
+   * - S9
+     - A tie that cannot be cut without touching a neighbour: each tie drives at most eight inputs of its own cluster on Metal2 and above, so freeing an input removes a branch of that tie net and its Via1, and nothing else.
+     - none found
+     - None needed.
+     - run eco-rehearsal: three tie nets rerouted, no other net changed (scripts/eco_masks.py)
+   * - S10
+     - A hold fix in metal only, with delay cells excluded: a spare sg13g2_buf_2 adds about 0.05 ns at fast (0.11 ns at slow, which setup pays), so one cluster's three buffers and an inverter pair give about 0.2 ns.
+     - none found
+     - None needed; the integration notes give the figures, and a longer fix draws on a second cluster or on the detour's wire.
+     - OpenSTA on the fast and slow Liberty (runs/eco_rehearsal.rst)
+   * - S11
+     - Scan after a spare flop is used: the flop stays outside the chains unless the patch threads it in, which adds one flop to a chain of 747 (0.13%, inside the 10% balance) and changes only metal.
+     - none found
+     - None needed; a fix that leaves the flop outside the chains must state the untested faults.
+     - run eco-rehearsal (the rehearsal leaves its flop outside)
+   * - S12
+     - Fill that covers a spare's pins: filler cells fill only empty sites, the stage's fill added no cell, and the block carries no metal fill.
+     - none found
+     - None needed; the chip's metal fill must be run again after a fix (integration notes).
+     - run eco-rehearsal (261,002 cells before and after fill)
+
 Protocol models
 ---------------
 

@@ -337,3 +337,26 @@ The GDS has no density fill, and the kit's density rules are not part of the blo
 Measured on release 1.0's final database alone in run density-ca6cca3 (release 1.1 has 81,600 um2 less cell area and was not measured), the global densities are below the kit's minimum on Activ (31.2%), Metal1 (25.3%), Metal2 (17.3%), Metal3 (19.9%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), and no layer is over its maximum.
 Add density fill over the block in the chip's fill step, keep it out of the SRAMs, and run the density rules on the chip.
 Fill adds wire capacitance that the block's extraction did not include, so time the block again with the chip's fill in place.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.2 the base layers carry 34 clusters of spare cells, so that a functional fix can be made in metal alone on base wafers that are already made.
+Each cluster holds two scan flops with reset (sg13g2_sdfrbpq_1), a clock gate (sg13g2_slgcp_1), four NAND2, four NOR2, two drive-2 inverters, two drive-2 buffers, a drive-4 buffer, two MUX2, an XOR2, an XNOR2, two AOI21, two OAI21 and a spare tie-high, with seven tie-low cells holding every input.
+They are named ``spare_c<column>r<row><part>_<kind>_<index>`` (``spare_c0r3b_nor2_0``, say), and ``make check-spares`` lists them by kind and region on any database.
+The clusters follow the flops, so every flop lies within 500 um (Manhattan) of a complete cluster, at most 324.5 um and 112 um on average, and all but 6 flops have two or more clusters within that distance.
+The specification's section Spare cells and metal-only ECOs derives the distance, the mix and the count.
+
+What you can ask of a metal-only fix:
+
+* a control fix of a few tens of gates and a few flops in one unit, drawn from the two to eight clusters within reach,
+* a bit of a data path (an XOR2, XNOR2 or MUX2 a cluster),
+* buffers for one setup or hold path (two sg13g2_buf_2 and one sg13g2_buf_4 a cluster, and two inverters for a pair; delay cells are excluded, so a spare sg13g2_buf_2 adds about 0.05 ns of hold at the fast corner and costs about 0.11 ns of setup at slow, and a detour through a cluster adds its wire).
+
+A fix changes at most nine masks: Metal1 (only where a Via1 lands on a cell pin), Via1 to Via4 and Metal2 to Metal5, where Metal5 and Via4 change only if a touched net had a Metal5 run.
+TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer stay as released, and so do the grid and the pins.
+A spare flop that a fix uses is outside the scan chains unless the fix also threads it into one, and it adds one load to a clock leaf, which the ECO's sign-off times.
+
+A fix is delivered as a patch in eco/NAME (the RTL change and the mapping onto named spares), built by ``make eco-synth ECO=NAME`` and ``make eco-metal ECO=NAME`` on the released database, and signed off with its own configuration (signoff/beardfish_dec_eco_NAME.toml).
+That configuration proves the patched netlist equal to the changed RTL, holds the base layers, ports, pin shapes, pin order, outline and the masks from TopVia1 up to the released database, and runs routing, antenna, DRC, LVS, timing and the electrical checks.
+Run your chip's metal fill again after a fix, because the fill must keep clear of the new wires.

@@ -860,7 +860,7 @@ Insertion
 
 flow/spares.tcl runs as a stage of its own between detailed placement and the clock tree, on the placed database of release 1.1 with every other cell locked, and writes 3_6_place_spares.odb, which the tree builder reads as 3_place.odb.
 The spares go into the whitespace beside their centres, and the legalizer moves nothing else.
-Placing the design again with them was not needed: the placement had room at every centre (the largest move of a spare was 39 um), and the placement of 1.0 and 1.1 stays as it was signed off.
+Placing the design again with them was not needed: the placement had room at every centre (the largest move of a spare was 40 um), and the placement of 1.0 and 1.1 stays as it was signed off.
 Spares never lie under the SRAMs or their halos, where Metal1 to Metal4 are blocked, because the halos are hard placement blockages.
 
 Every spare input is tied low by a tie cell of its own cluster, at most eight inputs to a tie because of Liberty's fanout limit.
@@ -902,11 +902,13 @@ A diode would change the base layers, so antenna violations are repaired by jump
 At 200 um of Metal2 or Metal3 into a flop's data pin (0.226 um2 of gate), a route is near the ratio of 200, so long routes into gates need the jumpers.
 The stage then extracts the patched database and stops on any setup or hold miss at either corner.
 
-A metal-only change keeps every mask up to and including the contacts (Activ, GatPoly, the implants, Cont and the rest of the front end) and changes seven masks: Metal1 (only the landing of a Via1 on a cell pin), Via1, Metal2, Via2, Metal3, Via3 and Metal4.
-The patch routes on Metal2 to Metal4, so Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the grid and the chip's straps, stay as released.
+A metal-only change keeps every mask up to and including the contacts (Activ, GatPoly, the implants, Cont and the rest of the front end), and TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the block's supply pins and the chip's straps.
+It may change nine masks: Metal1 (only where a Via1 lands on a cell pin), Via1 to Via4 and Metal2 to Metal5.
+The patch routes its nets on Metal2 to Metal4, but the router routes each touched net whole, so a touched net that had a Metal5 run in the base loses it, and Metal5 and Via4 change with it (the rehearsal's clock leaf and shot-end net did).
+A patch whose touched nets have no Metal5 run keeps those two masks too, and ``make eco-metal`` ends by listing the layers that changed (scripts/eco_masks.py, which also fails if a component or a special net changed).
 Read back from the routed database, the clock nets' wider-spacing rule shows the detailed router about a hundred spacing markers, and a patch of no change then rerouted 30 clock nets and their neighbours across the core, Metal5 included.
-The stage therefore takes the non-default rules off every net that the patch does not touch before it routes, so that those nets keep their wires exactly; sign-off holds every net to the LEF's spacing in any case.
-The sign-off configuration of an ECO (signoff/beardfish_dec_eco_NAME.toml) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (Via4 and above).
+The stage therefore takes the non-default rules off every net that the patch does not touch before it routes, and a patch of no change then moves no wire; sign-off holds every net to the LEF's spacing in any case.
+The sign-off configuration of an ECO (signoff/beardfish_dec_eco_NAME.toml) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (TopVia1 and above).
 Its synthesized netlist is the changed RTL's, so that equivalence proves the patched netlist against the new function.
 Sign-off's equivalence matches the spare flop to the new RTL register by function, so the spare keeps its name.
 
