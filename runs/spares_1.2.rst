@@ -124,5 +124,5 @@ The clusters hold 224 cells in the west region, 448 in the upper band and 416 in
      - 1.294, 0.477 ns
      - 1.293, 0.474 ns
 
-Setup at slow is 30 ps lower, and still 0.18 ns above the goal of +0.40 ns; the cause was not traced beyond the longer routing.
+The flow's final report gives 30 ps less setup at slow than on r12, while sign-off, on its own extraction, gives +0.616 ns against +0.614 ns (run final-69f1012, runs/final_69f1012.rst); the difference between the two was not traced.
 The weakest cases found by an independent reading are in doc/design_review.rst (S1 to S8).

@@ -87,14 +87,30 @@ proc flop_name {inst} {
     return $name
 }
 
-# Count the scan flops
-set all_flops [dict create]
-foreach inst [$block getInsts] {
-    if {[cell_kind $inst] eq "flop"} {
-        dict set all_flops [$inst getName] 0
+# Tell an unused spare flop by its scan enable on a tie-low cell
+proc unused_spare {inst} {
+    if {![string match spare_* [$inst getName]]} { return 0 }
+    set net [[$inst findITerm SCE] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} { return 1 }
     }
+    return 0
 }
-puts "scan_chains: [dict size $all_flops] scan flops in $netlist"
+
+# Count the scan flops
+# Unused spare flops stay outside the chains by design, so they are counted apart.
+set all_flops [dict create]
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[cell_kind $inst] ne "flop"} continue
+    if {[unused_spare $inst]} {
+        incr spare_flops
+        continue
+    }
+    dict set all_flops [$inst getName] 0
+}
+puts "scan_chains: [dict size $all_flops] scan flops in $netlist, $spare_flops unused spare flops left out"
 
 # Walk every chain from its scan_in port
 set lengths {}
