@@ -3,9 +3,9 @@ Integration notes
 
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, on IHP SG13G2.
 It holds nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and runs on two asynchronous clocks, ``clk_core`` at 103 MHz and ``clk_link`` at 62.5 MHz.
-This page describes release 1.1 (commit aec9214), whose clock buffers are sized by load.
-Its database was signed off in run final-f8ab5f1 (flow commit f8ab5f1, RTL dfbf4fe), rebuilt bit for bit from a clean checkout in run final-aec9214 and passed ``signoff run --release`` (run release-1.1), and every figure on this page comes from those runs unless its row names another.
-Release 1.0 (commit e5f1b7a, run final-ca6cca3) has the same RTL, ports, outline, pins and constraints, but a different clock tree: where a figure differs, this page names release 1.0's beside it, most importantly the clock insertion delays below.
+This page describes release 1.2 (commit 564cc26), which carries spare cells for metal-only fixes in its base layers.
+Its database was signed off in run final-69f1012 (flow commit 69f1012, RTL dfbf4fe) and rebuilt from a clean checkout for the release (runs/release_1.2.rst), and every figure on this page comes from those runs unless its row names another.
+Releases 1.1 (commit aec9214, run final-f8ab5f1) and 1.0 (commit e5f1b7a, run final-ca6cca3) have the same RTL, ports, outline, pins and constraints; 1.1 has no spares, and 1.0 has a different clock tree. Where a figure differs, this page names the earlier releases' beside it, most importantly the clock insertion delays below.
 Both releases bound the paths into the synchronizers at half a core period, which the SDC views carry.
 What the ports do is specified in the interface description, and the README lists what is still open.
 
@@ -47,7 +47,7 @@ Add your own drivers when you time the chip.
 The Liberty, SDC and SPEF figures below come from the view checks of ``make views``, which time the netlist, SDC and SPEF views again in plain OpenSTA.
 The sign-off figures beside them are those of the block itself.
 
-.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-aec9214, release 1.1)
+.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-69f1012, release 1.2)
    :header-rows: 1
 
    * - mode, corner
@@ -55,35 +55,35 @@ The sign-off figures beside them are those of the block itself.
      - hold, sign-off
      - setup and hold, views
    * - func, slow
-     - +0.614
-     - +0.147
+     - +0.616
+     - +0.174
      - equal to sign-off's
    * - func, typical
-     - +2.285
-     - +0.110
+     - +2.263
+     - +0.116
      - equal to sign-off's
    * - func, fast
-     - +2.591
-     - +0.065
+     - +2.577
+     - +0.068
      - equal to sign-off's
    * - shift, slow
-     - +11.464
-     - +0.147
+     - +11.428
+     - +0.174
      - equal to sign-off's
    * - shift, typical
-     - +11.969
-     - +0.110
+     - +11.947
+     - +0.116
      - equal to sign-off's
    * - shift, fast
-     - +12.275
-     - +0.065
+     - +12.261
+     - +0.068
      - equal to sign-off's
 
-The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 2.7 ps at slow, 2.5 ps at typical and 2.4 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
-With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.204 ns of setup at slow and +0.035 ns of hold at fast (+0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
+The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 2.9 ps at slow, 2.8 ps at typical and 2.6 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
+With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.206 ns of setup at slow and +0.036 ns of hold at fast (+0.204 and +0.035 ns in release 1.1, +0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
 
 handoff.txt gives the hold-buffer share and the excluded-cell result of ``make check-final`` on the final database.
-In run final-f8ab5f1 the hold buffers were 1,113 cells and 1.07% of cell area (SRAM inputs 0), against a limit of 8%.
+In run final-69f1012 the hold buffers were 1,103 cells and 1.04% of cell area (SRAM inputs 0), against a limit of 8%.
 No instance of an excluded cell is in the netlist, and no drive-1 buffer or inverter sits on a clock net.
 
 Outline, pins and layers
@@ -183,6 +183,7 @@ In shift mode both carry the same 40 ns tester clock.
 The port budgets are referred to the mean clock arrival at the block's registers, not to the clock pins.
 Your clock tree must therefore treat each clock pin as a sink with the insertion delay below, so that the block's registers are clocked together with the demodulator's and the packetizer's.
 Release 1.1 differs from release 1.0 here: its clock buffers are sized by load, so the mean arrivals moved by up to 0.07 ns (``clk_core`` 0.039 ns later at slow and 0.069 ns earlier at fast, ``clk_link`` 0.067 ns later at slow).
+Release 1.2 builds the same tree around the spares, and its mean arrivals lie within 0.016 ns of release 1.1's.
 Balance your tree to the figures of the release that you integrate, and never mix a release's views with the other's insertion delays.
 
 .. list-table:: Mean clock arrival at the registers, from the pin, in ns (both modes)
@@ -192,6 +193,14 @@ Balance your tree to the figures of the release that you integrate, and never mi
      - slow
      - typical
      - fast
+   * - ``clk_core``, release 1.2
+     - 2.723
+     - 1.709
+     - 1.149
+   * - ``clk_link``, release 1.2
+     - 0.789
+     - 0.483
+     - 0.309
    * - ``clk_core``, release 1.1
      - 2.707
      - 1.699
@@ -209,8 +218,8 @@ Balance your tree to the figures of the release that you integrate, and never mi
      - 0.465
      - 0.319
 
-The nine SRAM clock pins hang on the ``clk_core`` trunk, 0.58 to 1.41 ns after the pin at the slow corner and 0.27 to 0.67 ns at the fast corner.
-They lead the registers' mean by at least 1.294 ns at slow and 0.477 ns at fast (``make check-final``), against the 0.8 ns that the specification requires at slow.
+The nine SRAM clock pins hang on the ``clk_core`` trunk, 0.58 to 1.43 ns after the pin at the slow corner and 0.27 to 0.68 ns at the fast corner.
+They lead the registers' mean by at least 1.293 ns at slow and 0.474 ns at fast (``make check-final``), against the 0.8 ns that the specification requires at slow.
 This skew is part of the block's timing, so never rebalance the block's tree from outside.
 
 In shift mode the block was timed with the tester clock reaching both clock pins at the same time.
@@ -320,7 +329,8 @@ The interface description gives what each reset does to traffic in flight, and t
 Scan
 ----
 
-Every register is a scan flop.
+Every register of the design is a scan flop.
+The 68 unused spare flops are outside the chains.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 747 or 748 flops each, and chain 7 ends with the 69 ``clk_link`` flops, so ``scan_out[7]`` is timed on ``clk_link``.
 There is no lockup latch.
 
@@ -334,7 +344,7 @@ Fill and density
 
 The rows are filled with the kit's filler cells, widest first (8, 4, 2 and 1 sites).
 The GDS has no density fill, and the kit's density rules are not part of the block's sign-off.
-Measured on release 1.0's final database alone in run density-ca6cca3 (release 1.1 has 81,600 um2 less cell area and was not measured), the global densities are below the kit's minimum on Activ (31.2%), Metal1 (25.3%), Metal2 (17.3%), Metal3 (19.9%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), and no layer is over its maximum.
+Measured on release 1.2's final database alone in run density-69f1012, the global densities are below the kit's minimum on Activ (30.8%), Metal1 (24.9%), Metal2 (17.3%), Metal3 (19.9%), Metal4 (20.0%), Metal5 (10.7%), TopMetal1 (10.3%) and TopMetal2 (none), the 800 um windows of Metal1 to Metal5 fall under 25%, and no layer is over its maximum (release 1.0 in run density-ca6cca3 within 0.4 points of these).
 Add density fill over the block in the chip's fill step, keep it out of the SRAMs, and run the density rules on the chip.
 Fill adds wire capacitance that the block's extraction did not include, so time the block again with the chip's fill in place.
 

@@ -877,9 +877,10 @@ Filler cells only fill empty sites, so they never cover a spare.
 Cost
 ~~~~
 
-The 34 clusters hold 1,088 cells and 14,374 um2, 1.9% of the standard-cell area, which lies in the usual 1 to 2%.
-The count is set by the reach and by one cluster per 400 flops, and a flop has two to four clusters within 500 um, so a fix of a few tens of gates and a few flops can draw on more than one cluster.
-Utilization rises from 52.08% in release 1.1 to the figure in the table of release 1.2, inside the frozen outline and under the plan's 53%.
+The 34 clusters hold 1,088 cells and 14,374 um2, 1.85% of the final standard-cell area (776,777 um2 in run final-69f1012), which lies in the usual 1 to 2%.
+The count is set by the reach and by one cluster per 400 flops.
+Every flop but 6 has two or more complete clusters within 500 um (5,711 have three or more), so a fix of a few tens of gates and a few flops can draw on more than one cluster.
+Utilization rises from 52.08% in release 1.1 to 52.32%, inside the frozen outline and under the plan's 53%.
 The spares leak at every corner and switch never, so their power is their leakage.
 
 Using a spare flop adds one load to a ``clk_core`` leaf.
@@ -907,7 +908,8 @@ It may change nine masks: Metal1 (only where a Via1 lands on a cell pin), Via1 t
 The patch routes its nets on Metal2 to Metal4, but the router routes each touched net whole, so a touched net that had a Metal5 run in the base loses it, and Metal5 and Via4 change with it (the rehearsal's clock leaf and shot-end net did).
 A patch whose touched nets have no Metal5 run keeps those two masks too, and ``make eco-metal`` ends by listing the layers that changed (scripts/eco_masks.py, which also fails if a component or a special net changed).
 Read back from the routed database, the clock nets' wider-spacing rule shows the detailed router about a hundred spacing markers, and a patch of no change then rerouted 30 clock nets and their neighbours across the core, Metal5 included.
-The stage therefore takes the non-default rules off every net that the patch does not touch before it routes, and a patch of no change then moves no wire; sign-off holds every net to the LEF's spacing in any case.
+The stage therefore takes the non-default rules off every net that the patch does not touch while it routes and puts them back afterwards, and a patch of no change then moves no wire.
+Sign-off holds every net to the LEF's spacing in any case.
 The sign-off configuration of an ECO (signoff/beardfish_dec_eco_NAME.toml) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (TopVia1 and above).
 Its synthesized netlist is the changed RTL's, so that equivalence proves the patched netlist against the new function.
 Sign-off's equivalence matches the spare flop to the new RTL register by function, so the spare keeps its name.
