@@ -287,18 +287,18 @@ foreach name $touched {
 set_routing_layers -signal Metal2-Metal4
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_metal_congestion.rpt
 
-# Take the non-default rules off the untouched nets
+# Take the non-default rules off the untouched nets while routing
 # Read back from the routed database, the clock nets' wider-spacing rule shows the detailed router about
 # a hundred spacing markers, and it rips up and reroutes those clock nets and their neighbours all over
-# the core (a patch of no change moved 30 nets). Their wires stay as routed and sign-off holds them to the
-# LEF's spacing.
-set rules_cleared 0
+# the core (a patch of no change moved 30 nets). Without the rules their wires stay as routed, and the
+# rules are put back once routing is done. Sign-off holds every net to the LEF's spacing.
+set cleared_rules {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in $touched} continue
+    lappend cleared_rules [list $net [$net getNonDefaultRule]]
     $net setNonDefaultRule NULL
-    incr rules_cleared
 }
-puts "eco_metal: non-default rules taken off $rules_cleared untouched nets"
+puts "eco_metal: non-default rules taken off [llength $cleared_rules] untouched nets"
 
 # Give the detailed router the whole range again
 # Its layer range binds every net's guides, and the nets that the patch leaves alone keep theirs on
@@ -316,6 +316,13 @@ if {[check_antennas]} {
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_metal_antennas.log]} {
     utl::error FLW 979 "Antenna violations remain on the ECO's wires, and a metal-only change cannot add a diode."
 }
+
+# Put the non-default rules back
+foreach entry $cleared_rules {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+}
+puts "eco_metal: non-default rules put back on [llength $cleared_rules] nets"
 
 # Fill the gaps
 # The spares already hold their sites, so no filler is added and the count proves it.
