@@ -371,7 +371,67 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers
      - 762,391
      - release_1.1.rst
+   * - spares-probe
+     - release 1.1 database (r12eco), OpenSTA by script
+     - setup slack of the control units' registers at slow, and a NAND2 chain timed against a new route's length
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - not a flow run
+     - 762,391
+     - spares_1.2.rst
+   * - v12
+     - 69f1012 (flow with flow/spares.tcl), placed database of release 1.1
+     - 34 spare clusters inserted, clock tree, routed, GDS; repaired as v12eco
+     - +0.584 (flow)
+     - 0.00
+     - +0.068 (flow)
+     - 0
+     - 0
+     - 776,777
+     - spares_1.2.rst
+   * - final-69f1012
+     - 69f1012, database of v12 (variants v12, v12eco)
+     - whole sign-off run with --record, SIGNOFF PASS (29 passed), goals 12 of 12; power 36.81 mW, clock buffers and gates 6.21 mW; own checks all passed
+     - +0.616
+     - 0.00
+     - +0.068
+     - 0
+     - 0 markers in every deck
+     - 776,777
+     - final_69f1012.rst
+   * - eco-rehearsal
+     - b4647ca (ECO stage), eco/rehearsal on the database of v12eco
+     - metal-only patch of 3 spares and 9 nets, routed, GDS; sign-off of frozen, equiv, routing, antenna, DRC, LVS, slack and electrical (not released)
+     - +0.583 (flow)
+     - 0.00
+     - +0.068 (flow)
+     - 0
+     - see record
+     - 776,777
+     - eco_rehearsal.rst
+   * - density-69f1012
+     - 69f1012, database of v12eco, signoff/beardfish_dec_density.toml --only drc
+     - density rules measured for chip integration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - see record
+     - 776,777
+     - density_69f1012.rst
+   * - stop-signoff
+     - ba6417a with scripts/run_contained.py, scratch clone
+     - ``make signoff`` stopped in global placement and in its sign-off step; nothing left running
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded
+     - stop_signoff.rst
 
-runs/signoff.csv holds the figures of the release 1.1 database (runs final-aec9214 and release-1.1 matched it, record 17 of 17), written by ``signoff run signoff/beardfish_dec.toml --only placement,routing,power,slack,constrained,exceptions,clocks,electrical,goals --record`` on the database of run r12 (run record-r12, committed in 374fb68) and written again, unchanged, by the whole run final-f8ab5f1.
-Release 1.0's record is that of commit e5f1b7a.
-runs/final.png shows the routed layout of the release 1.1 database (drawn from the GDS of run r12), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).
+runs/signoff.csv holds the figures of the release 1.2 database, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record``).
+Release 1.1's record is that of commit aec9214, and release 1.0's that of commit e5f1b7a.
+runs/final.png shows the routed layout of the release 1.2 database (drawn from the GDS of run final-69f1012), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).
