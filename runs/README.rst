@@ -431,6 +431,26 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - not run
      - not recorded
      - stop_signoff.rst
+   * - final-564cc26
+     - 564cc26 (release 1.2), clean clone beside the project, ``make signoff``
+     - routed, repaired, GDS; whole sign-off run, SIGNOFF PASS (30 passed, lock compared, record 17 of 17); every own check passed (12 of 12); databases bit-identical to v12 and v12eco
+     - +0.616
+     - 0.00
+     - +0.068
+     - 0
+     - 0 markers in every deck
+     - 776,777
+     - release_1.2.rst
+   * - release-1.2
+     - 564cc26, database of final-564cc26
+     - ``signoff run --release`` (14 min), SIGNOFF PASS (30 passed, lock compared)
+     - +0.616
+     - 0.00
+     - +0.068
+     - 0
+     - 0 markers
+     - 776,777
+     - release_1.2.rst
 
 runs/signoff.csv holds the figures of the release 1.2 database, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record``).
 Release 1.1's record is that of commit aec9214, and release 1.0's that of commit e5f1b7a.

@@ -4,47 +4,61 @@ Beardfish-DEC is the decimation and corner-turn engine of a distributed acoustic
 It takes one 16-bit phase sample per core cycle from the phase demodulator, runs a 32-tap polyphase FIR (decimating by 4 in space), a three-stage CIC (decimating by 4 in slow time) and a 12-tap droop compensator (decimating by 2), turns the result into 16-sample channel bursts in four SRAM banks, and sends the bursts to the host-link packetizer on the link clock.
 It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks on a restricted cell list.
 
-![Routed layout, run final-f8ab5f1](runs/final.png)
+![Routed layout, run final-69f1012](runs/final.png)
 
-The block is **signed off and released**. Release 1.1 is commit aec9214: it sizes the clock tree by load and draws 36.8 instead of 51.0 mW. Release 1.0 is commit e5f1b7a (see Releases below).
+The block is **signed off and released**. Release 1.2 is commit 564cc26: it adds 34 clusters of spare cells to the base layers and a metal-only ECO procedure, rehearsed on one change. Release 1.1 (commit aec9214) sized the clock tree by load, and release 1.0 is commit e5f1b7a (see Releases below).
 The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
 
 ## Targets and results
 
-Figures come from run final-f8ab5f1, whose databases the clean build of release 1.1 reproduced bit for bit (runs final-aec9214 and release-1.1 gave the same sign-off figures), unless the row says otherwise: the placed database of the frozen flow (that of release 1.0), the clock tree of flow/clock_trunk.tcl and flow/clock_feeders.tcl and the two-round repair of `make eco` (flow files of commit f8ab5f1, variants r12 and r12eco), and `signoff run signoff/beardfish_dec.toml --record` on that database with the configuration of commit 374fb68 (runs/signoff.csv, runs/final_f8ab5f1.rst).
+Figures come from run final-69f1012 unless the row says otherwise: the placed database of the frozen flow (that of releases 1.0 and 1.1) with the spare clusters of flow/spares.tcl, the clock tree of flow/clock_trunk.tcl and flow/clock_feeders.tcl and the two-round repair of `make eco` (flow files of commit 69f1012, variants v12 and v12eco), and `signoff run signoff/beardfish_dec.toml --record` on that database (runs/signoff.csv, runs/final_69f1012.rst).
+The clean build of release 1.2 is recorded in runs/release_1.2.rst.
 Timing is sign-off's, with parasitics extracted from the routed database (capacitance x1.12 at slow and x0.88 at fast), 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners: worst setup slack +0.614 ns, worst hold slack +0.065 ns (fast); the flow's final report gives +0.614 ns and +0.069 ns | final-f8ab5f1 |
-| link clock | 16 ns, asynchronous | met; 1,826 crossings, every one with a listed scheme (sign-off crossings 8 of 8) | final-f8ab5f1 |
-| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,346 cells after synthesis (34,171 with buffers and ties aside), 5,979 flops; 10 lanes gave 45,862; by unit, 37,263 with the hierarchy kept (doc/plan.rst, Units) | final-f8ab5f1; trial-10; units-3705652 |
-| memories | nine 1024x64 SRAMs | nine, placed as planned | final-f8ab5f1 |
+| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners: worst setup slack +0.616 ns, worst hold slack +0.068 ns (fast); the flow's final report gives +0.584 ns and +0.068 ns | final-69f1012 |
+| link clock | 16 ns, asynchronous | met; 1,826 crossings, every one with a listed scheme (sign-off crossings 8 of 8) | final-69f1012 |
+| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,346 cells after synthesis (34,171 with buffers and ties aside), 5,979 flops; 10 lanes gave 45,862; by unit, 37,263 with the hierarchy kept (doc/plan.rst, Units) | final-69f1012; trial-10; units-3705652 |
+| memories | nine 1024x64 SRAMs | nine, placed as planned | final-69f1012 |
 | throughput | 4,096-position shot in at most 4,112 cycles | 4,096 cycles | bench `test=workload`, dfbf4fe |
 | state-write latency | at most 12 cycles | 10 cycles | bench, dfbf4fe |
-| utilization | 53% | 52.08% (762,391 um2 of cells and 2,375,515 um2 of SRAM); 53.43% in release 1.0, whose clock buffers took 81,600 um2 more in the same frozen outline | `make check-final`, final-f8ab5f1 |
+| utilization | 53% | 52.32% (776,777 um2 of cells, 14,374 um2 of them spares, and 2,375,515 um2 of SRAM); 52.08% in release 1.1 and 53.43% in release 1.0 | `make check-final`, final-69f1012 |
 | outline | 1.5:1, long side east-west, fixed at RTL freeze | 3,007.68 x 2,003.40 um core, 1.5013:1; die area a locked goal | `make check-final`, sign-off goals |
-| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-aec9214 |
-| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist | `make scan-shift-sim`, final-aec9214 |
-| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-aec9214 |
-| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-f8ab5f1 |
-| cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database | `make check-final`, final-f8ab5f1 |
-| hold buffers | under 8% of cell area | 1,113 buffers, 1.07% (none at SRAM inputs) | `make check-final`, final-f8ab5f1 |
-| clock gating | throughout | 5,604 of 5,979 flops (93.7%) behind a clock gate; the other 375 listed with reasons in scripts/clock_gating.txt | `make check-final`, final-f8ab5f1 |
-| clock tree | gated branches balanced | designed clk_core tree, buffers sized by load (sg13g2_buf_2 to sg13g2_buf_16); mean arrival 2.707 ns at slow and 1.142 ns at fast; spread 0.438 and 0.189 ns (bound 0.485 ns, 5% of the period); clk_link 0.087 and 0.038 ns | `make check-final`, final-f8ab5f1 |
-| SRAM clock lead | at least 0.8 ns at slow | 1.294 ns at slow, 0.477 ns at fast on the flops' mean | `make check-final`, final-f8ab5f1 |
-| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-f8ab5f1 |
-| clock-pin slew | 150 ps at typical (sign-off) | 92 ps (sign-off clocks 16 of 16) | final-f8ab5f1 |
-| static IR drop | within 3% per rail | 0.049% on VDD and 0.068% on VSS (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-f8ab5f1 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck (862 rules, the extra rules included); the kit's density rules are left to the chip's fill (see Open) | final-f8ab5f1 |
-| testbench | self-checking, from the specification | 12 of 12 runs on the RTL; gatesim 24 of 24 on both netlists from random starts | final-f8ab5f1 |
-| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-f8ab5f1 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-f8ab5f1 |
-| power (goal of release 1.1) | at most 42.0 mW on the sustained workload | 36.8 mW (51.0 mW in release 1.0) | final-f8ab5f1 |
-| clock power (goal of release 1.1) | clock buffers and gates at most 10.0 mW | 6.21 mW (20.23 mW in release 1.0) | final-f8ab5f1 |
-| timing margin (goal of release 1.1) | worst setup at least +0.40 ns, worst hold at least +0.05 ns | +0.614 and +0.065 ns | final-f8ab5f1 |
+| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-69f1012 |
+| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist; the 68 unused spare flops are outside the chains | `make scan-shift-sim`, final-69f1012 |
+| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-69f1012 |
+| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-69f1012 |
+| cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database, none among the spares | `make check-final`, final-69f1012 |
+| hold buffers | under 8% of cell area | 1,103 buffers, 1.04% (none at SRAM inputs) | `make check-final`, final-69f1012 |
+| clock gating | throughout | 5,604 of 5,979 flops (93.7%) behind a clock gate; the other 375 listed with reasons in scripts/clock_gating.txt | `make check-final`, final-69f1012 |
+| clock tree | gated branches balanced | designed clk_core tree, buffers sized by load; mean arrival 2.723 ns at slow and 1.149 ns at fast; spread 0.429 and 0.189 ns (bound 0.485 ns, 5% of the period); clk_link 0.069 and 0.033 ns | `make check-final`, final-69f1012 |
+| SRAM clock lead | at least 0.8 ns at slow | 1.293 ns at slow, 0.474 ns at fast on the flops' mean | `make check-final`, final-69f1012 |
+| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-69f1012 |
+| clock-pin slew | 150 ps at typical (sign-off) | 91 ps (sign-off clocks 16 of 16) | final-69f1012 |
+| static IR drop | within 3% per rail | 0.065% on the worse rail (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-69f1012 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck, the extra rules included; the kit's density rules are left to the chip's fill (see Open) | final-69f1012 |
+| testbench | self-checking, from the specification | 12 of 12 runs on the RTL; gatesim 24 of 24 on both netlists from random starts | final-69f1012 |
+| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-69f1012 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-69f1012 |
+| power (goal of release 1.1) | at most 42.0 mW on the sustained workload | 36.8 mW | final-69f1012 |
+| clock power (goal of release 1.1) | clock buffers and gates at most 10.0 mW | 6.21 mW | final-69f1012 |
+| timing margin (goal of release 1.1) | worst setup at least +0.40 ns, worst hold at least +0.05 ns | +0.616 and +0.068 ns | final-69f1012 |
+| spare cells (release 1.2) | every register within reach of a cluster of every kind, 1 to 2% of cell area, no excluded cell | 34 clusters of 25 spares and 7 ties; every flop within 500 um of a complete cluster (worst 324.5 um); 1.85% of cell area; no excluded or drive-1 clock cell | `make check-spares`, final-69f1012 |
+| metal-only ECO (release 1.2) | the rehearsed database passes frozen (base layers), equiv, routing, antenna, DRC, LVS and slack | passes those and electrical and clocks (9 of 9 checks); 3 spares of one cluster, 9 nets routed again, base layers and TopVia1 and above unchanged; setup +0.616 ns and hold +0.068 ns before and after (runs/eco_rehearsal.rst) | eco-rehearsal |
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is commit 564cc26. It adds spare cells to the base layers and the procedure that uses them: the RTL (dfbf4fe), the testbench and its lock, the outline, the floorplan, the pin placement, the clock plan and the goals are those of release 1.1.
+
+- What changed: flow/spares.tcl, a stage of its own between placement and the clock tree, puts 34 clusters of spares (two scan flops, a clock gate, 21 gates and buffers, a spare tie-high and seven tie-low cells each) into the whitespace of the 1.1 placement with every other cell locked; `make check-final` has a spares section (`make check-spares`) with eight bad databases; `make eco-synth` and `make eco-metal` with flow/eco_metal.tcl apply a metal-only patch to the released database, and signoff/beardfish_dec_eco_rehearsal.toml signs such a patch off with a [frozen] table; `make signoff` now ends every process it started when it is stopped, and refuses to start while an earlier run still works in the checkout (doc/plan.rst, Spare cells and metal-only ECOs; runs/spares_1.2.rst, runs/eco_rehearsal.rst, runs/stop_signoff.rst).
+- What it cost (run final-69f1012 against final-f8ab5f1): 14,374 um2 of spares, utilization 52.08 to 52.32%; setup +0.614 to +0.616 ns, hold +0.065 to +0.068 ns, power 36.83 to 36.81 mW, spread 0.438 to 0.429 ns.
+- Runs: the whole `signoff run --record` on the spare database (run final-69f1012: SIGNOFF PASS, 29 passed, goals 12 of 12). A clean clone of 564cc26 beside the project's folder was built and checked with `make signoff` on eight threads in 2 h 15 min (run final-564cc26: `SIGNOFF PASS beardfish_dec: 30 passed` with the lock compared and record 17 of 17, own steps 12 of 12), and its databases equal those of final-69f1012 by SHA-256 (repaired database ea362027...). `signoff run signoff/beardfish_dec.toml --release` then judged the same database in 14 min (run release-1.2): `SIGNOFF PASS beardfish_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the lock compared (runs/release_1.2.rst).
+- The rehearsal (not released) stretches `stat_shot_done` to two cycles with a spare flop, a NOR2 and an inverter of one cluster; it is recorded in runs/eco_rehearsal.rst.
+- Closed: every sign-off check, every target in the table above and the four goals of release 1.1.
+- Open: as listed under Open below.
 
 ### Release 1.1
 
@@ -69,29 +83,34 @@ Release 1.0 stays buildable from commit e5f1b7a; its records stay in runs/.
 ## Closed and open
 
 Closed:
-- The specification (doc/plan.rst) with its RTL freeze, frozen outline, cell counts by unit and the designed clock tree, the interface (doc/interface.rst), the review table (doc/design_review.rst, with the reviews of the clock plan and of the load-sized tree) and the integration notes (doc/integration.rst).
+- The specification (doc/plan.rst) with its RTL freeze, frozen outline, cell counts by unit, the designed clock tree and the spare cells, the interface (doc/interface.rst), the review table (doc/design_review.rst, with the reviews of the clock plan, of the load-sized tree and of the spare plan) and the integration notes (doc/integration.rst, with what a metal-only fix can do).
 - Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 12 runs, now among the locked files; Rumur models of the corner-turn release and the FIFO restart (`make model`).
-- The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, a designed clk_core tree (trunk from the pin, 23 clock-gate copies, 35 regional taps, the tree builder only below them, an early SRAM leaf from the trunk, buffers sized by load and feeders counted from timing), routing, fill, and a routed-database repair (`make eco`) in two sessions that reads the sign-off extraction corners and the kit's own cell Liberty, copies clock drivers over the fanout limit, buffers overloaded SRAM outputs, balances early clock branches and repairs slew, fanout, hold and setup.
+- The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, spare clusters, a designed clk_core tree (trunk from the pin, 23 clock-gate copies, 35 regional taps, the tree builder only below them, an early SRAM leaf from the trunk, buffers sized by load and feeders counted from timing), routing, fill, and a routed-database repair (`make eco`) in two sessions that reads the sign-off extraction corners and the kit's own cell Liberty, copies clock drivers over the fanout limit, buffers overloaded SRAM outputs, balances early clock branches and repairs slew, fanout, hold and setup.
+- Spare cells and metal-only ECOs: 34 clusters in the base layers and their own check (`make check-spares`), the ECO stage (`make eco-synth`, `make eco-metal`) and its sign-off configuration, rehearsed on one change (runs/eco_rehearsal.rst).
 - Clock power by tree part, at any stage (`make clock-power`, runs/power_ca6cca3.rst); at the clock-tree stage it comes within 1.3% of the routed figure.
-- Flow against sign-off: the flow gives sign-off's setup to the picosecond and the worst hold within 4 ps (runs final-ca6cca3 and final-f8ab5f1).
+- Flow against sign-off: the flow gives sign-off's setup to the picosecond and the worst hold within 4 ps on releases 1.0 and 1.1 (runs final-ca6cca3 and final-f8ab5f1); on the spare database the flow's final report reads 32 ps less setup than sign-off.
 - The hand-off views (`make views`: database, GDS, netlist, abstract, SPEF, SDC by mode and corner, Liberty at slow, typical and fast, hand-off report) and their checks (`make check-views`, `make test-views`, runs/views_3705652.rst).
-- Releases 1.0 and 1.1 (above).
+- A stopped `make signoff` ends every process that it started, and a new one refuses to start while an earlier run still works in the checkout (runs/stop_signoff.rst).
+- Releases 1.0, 1.1 and 1.2 (above).
 - Crossing bound: paths into every synchronizer are bounded at half a core period, so the bits of a Gray count arrive within half a period of each other (design review K5).
 
 Open:
-- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. On release 1.0's database they fail on the global minimum of Activ (31.2% against 35%), Metal1 to Metal5 (10.7 to 25.3% against 35%), TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (run density-ca6cca3, runs/density_ca6cca3.rst); release 1.1 has 81,600 um2 less cell area and was not measured. They are left to the chip's fill step (doc/integration.rst).
+- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. They fail on the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (release 1.0: run density-ca6cca3; release 1.2: run density-69f1012, runs/density_69f1012.rst). They are left to the chip's fill step (doc/integration.rst).
 - Sign-off and the flow read the platform's cell Liberty (revision 0.1.3); the kit ships revision 0.1.4, whose tables differ for 81 cells. The repair times both, and `make check-views` reports the block against the kit's revision, but sign-off times only the platform's revision, and the hand-off names it.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
 - 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
+- The [frozen] layers list of sign-off names the masks that must stay unchanged, so the ECO configuration lists TopVia1 and above rather than the masks allowed to change.
 
 Weaknesses:
-- The tree alone still misses the spread bound on routed wires: before the balance, r12's flops spanned 0.55 ns of late arrival at slow, and six balance buffers brought the spread to 0.438 ns. The feeders are legalized after they are timed, which made some taps up to 0.14 ns later than their target on tree-4f.
-- Hold at fast is +0.065 ns, 15 ps above the goal of release 1.1 and 11 ps below release 1.0's.
-- The clock pin slew at typical is 92 ps against 47 ps in release 1.0; the sizing leaves about a third of the 150 ps limit for routed wires.
+- The tree alone still misses the spread bound on routed wires: before the balance, r12's flops spanned 0.55 ns of late arrival at slow, and six balance buffers brought the spread to 0.438 ns (0.429 ns with the spares). The feeders are legalized after they are timed, which made some taps up to 0.14 ns later than their target on tree-4f.
+- Hold at fast is +0.068 ns, 18 ps above the goal of release 1.1.
+- The clock pin slew at typical is 91 ps against 47 ps in release 1.0; the sizing leaves about a third of the 150 ps limit for routed wires.
 - The clock estimate at the clock-tree stage takes the platform's layer values at every corner, and `make clock-power` reuses the activity of the last sign-off run, so a new tree is judged with the released netlist's gate enable rates.
-- Stopping a `make signoff` by its script leaves the sign-off process running, and it goes on writing to its absolute paths: in the first release 1.1 attempt it wrote into the next clone of the same folder. Stop every process whose working folder is the clone before reusing the folder.
-- Utilization fell to 52.08% in the frozen outline, inside the project's 53 +/- 1% but a point below the plan.
-- The fast-corner SRAM lead on the flops' mean is 0.477 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
+- Spares: 6 flops have only one complete cluster within 500 um. The reach is Manhattan and does not see the SRAM rows, and a cone with less than about 1 ns of slack reaches only 76 to 236 um (design review S3, S4, S7).
+- Metal-only ECOs: the router routes each touched net whole, so Metal5 and Via4 change when a touched net had a Metal5 run, and the rehearsal changed nine masks. The stage takes the non-default rules off the untouched nets while it routes, so that the router leaves them alone, and puts them back. A used spare flop stays outside the scan chains unless the patch threads it in. `make check-spares` holds every spare unused, so it fails on a patched database. The rehearsal's flop took its register's own clock leaf, driven 128 um away, because no leaf with room lay within 100 um.
+- `make signoff`'s guard cannot end a run whose wrapper and watchman both get SIGKILL, and finds only processes that carry its marker or name the checkout; the next start then refuses.
+- Utilization is 52.32% in the frozen outline, inside the project's 53 +/- 1% but below the plan.
+- The fast-corner SRAM lead on the flops' mean is 0.474 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
 
 ## Use
 
@@ -102,17 +121,20 @@ The test command is `make ci`.
 It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check, and ends with a pass and fail count.
 CI runs it through `.ci/run`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
-For release 1.1 it took 26 min on this machine from a clean clone on eight threads for the flow to the base GDS, 18 min for the two repair rounds, and 43 min for the whole sign-off run, the project's checks and the views (release 1.0: 1 h 57 min in all).
+`make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing with the spares, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
+It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start while processes of an earlier run still work in the checkout (start it from outside the checkout's folder, or the shell that starts it counts as one).
+For release 1.2 it took 45 min on this machine from a clean clone on eight threads for the flow to the base GDS, 29 min for the two repair rounds, and 62 min for the whole sign-off run, the project's checks and the views, beside other runs (release 1.1: 26, 18 and 43 min; release 1.0: 1 h 57 min in all).
 The flow builds the variants base and eco in build/flow, which the sign-off configuration reads; `-D flow=NAME -D final=NAME` makes it read another pair, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to that stage, in build/flow; a stage is redone when its inputs' content changes |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to that stage, in build/flow (`place` includes the spare stage); a stage is redone when its inputs' content changes |
 | `make eco` | repair of the routed database in two rounds at the sign-off extraction corners, its final report and GDS (variant eco) |
 | `make views`, `check-views`, `test-views` | the hand-off views in build/views, their checks against sign-off and the database, and the checks on bad inputs |
 | `make unit-count` | cells by unit, from the flow's synthesis with the hierarchy kept |
-| `make check-final` | excluded cells, hold-buffer share, outline, clock gating, skew and SRAM clock lead on the final database |
+| `make check-final` | excluded cells, hold-buffer share, outline, clock gating, skew, SRAM clock lead and spare cells on the final database |
+| `make check-spares` | the spare cells alone: mix, ties, open outputs, reach, placement and cell list, on any database (`FINAL_ODB`, `FINAL_SDC`) |
+| `make eco-synth ECO=NAME`, `make eco-metal ECO=NAME` | a metal-only ECO: synthesis of the RTL with eco/NAME/rtl.patch, and the patch eco/NAME/patch.tcl applied to the released database (`ECO_BASE`), as variant NAME with its GDS and the list of changed masks |
 | `make clock-power` | power at typical by clock tree part, on any stage's database (`POWER_ODB`, `POWER_SPEF`), with the last sign-off run's activity |
 | `make scan-shift-sim`, `make reset-x-sim` | scan flush through every chain, and the four-state reset simulation |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
