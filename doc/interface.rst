@@ -80,7 +80,7 @@ Ports
      - out
      - 16
      - clk_link
-     - shot count on the header beat, then samples
+     - header on the header beat, then samples
    * - m_axis_tdest
      - out
      - 10
@@ -274,7 +274,7 @@ Every burst is 17 beats:
    * - 0
      - 1
      - 0
-     - shot count modulo 65,536 of the last input shot contributing to sample 0
+     - header (table below)
    * - 1 to 15
      - 0
      - 0
@@ -286,6 +286,25 @@ Every burst is 17 beats:
 
 ``m_axis_tdest`` holds the channel on all 17 beats.
 Within a frame the bursts leave in channel order 0 to C-1, and frames leave in order.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 15
+     - first frame
+     - 1 on every burst of frame 0 of a sequence, 0 on every other burst
+   * - 14:0
+     - shot count
+     - shot count modulo 32,768 of the last input shot contributing to sample 0
+
+A sequence starts with the first shot after a core reset and with every shot start at which a new P takes effect.
+The filters restart there, so the first samples of every channel hold their start-up response (z[0] to z[5], derived in the Beardfish-DEC specification, section Start-up response).
+They all lie in frame 0, so you can set aside a burst whose first-frame bit is 1, or its first six samples, without tracking resets or changes of P.
+A sequence that ends before its frame 0 is complete sends no burst, and the next sequence's frame 0 carries the bit.
+Releases up to 1.2 carried the shot count modulo 65,536 in all 16 bits.
 
 Backpressure
 ~~~~~~~~~~~~
