@@ -223,7 +223,20 @@ History slots that the sequence has not written read as zero.
 
 The shot count is a 16-bit counter of shots started since the core reset, the first being 0.
 It is not restarted by a change of P.
-The header of every burst of frame f carries the shot count of the comb shot that produced row 0 of that frame, which is the last input shot contributing to the burst's first sample (sequence shot s = 128 f + 7).
+The header of every burst of frame f carries the shot count, modulo 32,768, of the comb shot that produced row 0 of that frame, which is the last input shot contributing to the burst's first sample (sequence shot s = 128 f + 7).
+Bit 15 of the header is 1 on every burst of frame 0 and 0 on every other burst.
+It is taken from the new-sequence flag that travels with the compensator's first output row of a sequence to the corner-turn, which keeps it with the frame's shot count.
+
+Start-up response
+~~~~~~~~~~~~~~~~~
+
+At a sequence start the integrators, the comb delays and the history restart from zero, so every output whose window reaches back before shot s = 0 holds the filters' start-up response to the missing history.
+The CIC's impulse response with R = 4, M = 1 and three stages is N (RM - 1) + 1 = 10 shots long, so w[q] is formed from the scaled FIR outputs of shots 4q - 6 to 4q + 3.
+w[0] and w[1] reach before s = 0, and w[2] is the first complete CIC output.
+z[m] is formed from w[2m - 10] to w[2m + 1], so it is complete when 2m - 10 is at least 2, which is from z[6] on.
+z[0] to z[5] of every channel hold start-up, and z[6] (shot s = 55) is the first that depends on the sequence's own shots alone.
+All six lie in frame 0 (z[0] to z[15]), so the first-frame bit of the header covers them, and frame 1 holds none.
+The LSB that the pruning drops from I2 on its way into I3 depends on the whole sequence, so z[6] and later carry the pruning error of the section CIC in slow time, as every output does, but no start-up response.
 
 Lane schedule
 -------------
@@ -414,7 +427,7 @@ The new sequence's first corner-turn write waits until every complete frame of t
 Output
 ------
 
-Every burst is 17 beats on the link clock: a header beat with ``m_axis_tuser`` high and the frame's shot count on ``m_axis_tdata``, then the channel's 16 samples z[16f] to z[16f+15] in time order, the last with ``m_axis_tlast``.
+Every burst is 17 beats on the link clock: a header beat with ``m_axis_tuser`` high and the first-frame bit and the frame's shot count on ``m_axis_tdata``, then the channel's 16 samples z[16f] to z[16f+15] in time order, the last with ``m_axis_tlast``.
 ``m_axis_tdest`` carries the channel on all 17 beats.
 Bursts leave in the order that they are read.
 
@@ -895,10 +908,10 @@ Left outside, its faults are not tested, which the ECO's record must state.
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so a fix is written as a patch file (eco/NAME/patch.tcl) beside the RTL change (eco/NAME/rtl.patch, applied to a copy of rtl/).
-The patch maps the new RTL's changed cones onto named spares and names the wires to cut: it makes new nets, moves spare pins from their ties onto them, and moves design pins between nets.
+No tool computes a functional patch, so a fix is written as a patch file (eco/NAME/patch.tcl) beside the RTL change (eco/NAME/rtl.patch, applied to a copy of release 1.2's RTL) and the list of spares that it uses (eco/NAME/spares.txt).
+The patch maps the new RTL's changed cones onto named spares, ties and existing nets and names the wires to cut: it makes new nets, moves spare pins from their ties onto them, and moves design pins between nets.
 ``make eco-synth ECO=NAME`` synthesizes the changed RTL alone, and ``make eco-metal ECO=NAME`` applies the patch to the released database with flow/eco_metal.tcl.
-The stage refuses any patch that adds, removes, resizes or moves a cell, frees the spares it uses from dont_touch, routes only the nets whose pins changed (global routing in incremental mode on Metal2 to Metal4, then detailed routing), runs fill, which finds nothing to fill, and writes variant NAME with its GDS.
+The stage refuses any patch that adds, removes, resizes or moves a cell, stops if the spares used differ from the list, frees those spares from dont_touch, routes only the nets whose pins changed (global routing in incremental mode on Metal2 to Metal4, then detailed routing), runs fill, which finds nothing to fill, and writes variant NAME with its GDS.
 A diode would change the base layers, so antenna violations are repaired by jumpers to a higher layer only, and the stage stops if any remain.
 At 200 um of Metal2 or Metal3 into a flop's data pin (0.226 um2 of gate), a route is near the ratio of 200, so long routes into gates need the jumpers.
 The stage then extracts the patched database and stops on any setup or hold miss at either corner.
@@ -909,8 +922,9 @@ The patch routes its nets on Metal2 to Metal4, but the router routes each touche
 A patch whose touched nets have no Metal5 run keeps those two masks too, and ``make eco-metal`` ends by listing the layers that changed (scripts/eco_masks.py, which also fails if a component or a special net changed).
 Read back from the routed database, the clock nets' wider-spacing rule shows the detailed router about a hundred spacing markers, and a patch of no change then rerouted 30 clock nets and their neighbours across the core, Metal5 included.
 The stage therefore takes the non-default rules off every net that the patch does not touch while it routes and puts them back afterwards, and a patch of no change then moves no wire.
+The router still writes those nets' wires back with every segment on the default rule (TAPER in DEF), which sign-off's [frozen] layer check counts as new wires, so the stage keeps a copy of each such wire before routing and puts it back in place of the router's.
 Sign-off holds every net to the LEF's spacing in any case.
-The sign-off configuration of an ECO (signoff/beardfish_dec_eco_NAME.toml) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (TopVia1 and above).
+The sign-off configuration of an ECO (signoff/beardfish_dec.toml for release 1.3, signoff/beardfish_dec_eco_rehearsal.toml for the rehearsal) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (TopVia1 and above, and for release 1.3 also Metal5 and Via4).
 Its synthesized netlist is the changed RTL's, so that equivalence proves the patched netlist against the new function.
 Sign-off's equivalence matches the spare flop to the new RTL register by function, so the spare keeps its name.
 
@@ -920,3 +934,18 @@ RTL freeze
 The RTL is frozen at commit dfbf4fe, after the first full pass and the sign-off run on it.
 The last two changes before the freeze came from those runs: the crossing check found the core reset synchronizer's first stage feeding ``s_axis_tready``, and the four-state reset simulation of the netlist found a status flag that decoded the empty input register's flags.
 A later RTL change needs a reason from a report, a review or a failing test, and the outline in the section Floorplan stays as it is.
+
+.. list-table:: RTL revisions since the freeze
+   :header-rows: 1
+
+   * - release
+     - change
+     - reason
+     - base layers
+   * - 1.3
+     - bit 15 of the frame header registers in ``dec_ctrn`` takes the new-sequence flag in place of bit 15 of the shot count (eco/marker/rtl.patch)
+     - change request for a start-up marker: the host learned of a change of P only at a frame end and of a core reset only from the shot count, so it could not set the start-up samples aside as they arrived
+     - those of release 1.2, patched in metal
+
+The flow builds the base layers from the RTL of release 1.2, which ``make base-rtl`` restores in build/base_rtl by undoing each later revision's patch from rtl/ and checks against the SHA-256 list of commit dfbf4fe (eco/release_1.2/rtl.sha256).
+``make signoff`` then checks that the rebuilt database equals release 1.2's by SHA-256 (eco/release_1.2/database.sha256) and stops if it does not, before any patch is applied.

@@ -258,6 +258,19 @@ foreach name $touched {
 puts "eco_metal: [llength $touched] nets touched: [join [lmap name $touched { plain $name }] {, }]"
 puts "eco_metal: [llength $used] spare cells used: [join [lsort $used] {, }]"
 
+# Hold the spares used to the patch's own list
+set listed {}
+set list_file [open $::env(ECO_SPARES)]
+foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line]} continue
+    lappend listed $line
+}
+close $list_file
+if {[lsort $listed] ne [lsort [lmap name $used { plain $name }]]} {
+    utl::error FLW 984 "The patch uses the spares [join [lsort [lmap name $used { plain $name }]] {, }], but its list names [join [lsort $listed] {, }]."
+}
+
 # Hold every touched net to the fanout limit
 foreach name $touched {
     set loads [llength [lsearch -all -not [lmap iterm [[$block findNet $name] getITerms] { $iterm isOutputSignal }] 1]]
@@ -292,10 +305,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_me
 # a hundred spacing markers, and it rips up and reroutes those clock nets and their neighbours all over
 # the core (a patch of no change moved 30 nets). Without the rules their wires stay as routed, and the
 # rules are put back once routing is done. Sign-off holds every net to the LEF's spacing.
+# The router writes those nets' wires back with every segment on the default rule (TAPER in DEF), so
+# a copy of each wire is kept here and put back in place of the router's.
 set cleared_rules {}
 foreach net [$block getNets] {
     if {[$net getNonDefaultRule] eq "NULL" || [$net getName] in $touched} continue
-    lappend cleared_rules [list $net [$net getNonDefaultRule]]
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend cleared_rules [list $net [$net getNonDefaultRule] $copy]
     $net setNonDefaultRule NULL
 }
 puts "eco_metal: non-default rules taken off [llength $cleared_rules] untouched nets"
@@ -317,12 +334,14 @@ if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_metal_antennas.log]} {
     utl::error FLW 979 "Antenna violations remain on the ECO's wires, and a metal-only change cannot add a diode."
 }
 
-# Put the non-default rules back
+# Put the non-default rules and the base wires back
 foreach entry $cleared_rules {
-    lassign $entry net rule
+    lassign $entry net rule copy
     $net setNonDefaultRule $rule
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
 }
-puts "eco_metal: non-default rules put back on [llength $cleared_rules] nets"
+puts "eco_metal: non-default rules and base wires put back on [llength $cleared_rules] nets"
 
 # Fill the gaps
 # The spares already hold their sites, so no filler is added and the count proves it.
