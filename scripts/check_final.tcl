@@ -52,6 +52,7 @@ set sdc_path [expr {[info exists ::env(FINAL_SDC)] ? $::env(FINAL_SDC) : "[file 
 set cell_list_dir [expr {[info exists ::env(CELL_LIST_DIR)] ? $::env(CELL_LIST_DIR) : [file join $project_dir build flow cells]}]
 set gating_path [expr {[info exists ::env(GATING_LIST)] ? $::env(GATING_LIST) : [file join $project_dir scripts clock_gating.txt]}]
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set spare_list_path [expr {[info exists ::env(FINAL_SPARES_USED)] ? $::env(FINAL_SPARES_USED) : ""}]
 set sections {cells hold outline gating clocks spares}
 if {[info exists ::env(FINAL_SECTIONS)]} {
     set sections $::env(FINAL_SECTIONS)
@@ -62,6 +63,32 @@ if {[info exists ::env(FINAL_SECTIONS)]} {
         }
     }
 }
+
+# Read the list of spares that the ECOs use
+# The gating, clocks and spares sections need it, and fail when it cannot be read. An empty list is valid.
+proc read_spare_list {path} {
+    if {$path eq ""} { error "FINAL_SPARES_USED names no file" }
+    set entries {}
+    set number 0
+    foreach line [split [read_text $path] "\n"] {
+        incr number
+        set line [string trim $line]
+        if {$line eq "" || [string match "#*" $line]} continue
+        lappend entries [list $number $line]
+    }
+    return $entries
+}
+
+set spare_list_error ""
+if {[catch {read_spare_list $spare_list_path} spare_list]} {
+    set spare_list_error $spare_list
+    set spare_list {}
+}
+set listed_spares [dict create]
+foreach entry $spare_list {
+    dict set listed_spares [lindex $entry 1] [lindex $entry 0]
+}
+
 set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 set clock_gates {sg13g2_slgcp_1 sg13g2_lgcp_1}
 
@@ -421,13 +448,22 @@ if {"gating" in $sections} {
         set unclocked {}
         set groups [dict create]
         set spare_flops 0
+        set listed_flops 0
         foreach cell [all_registers -edge_triggered -cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {$inst eq "NULL"} { error "register [get_full_name $cell] is not in the database" }
             if {[[$inst getMaster] isBlock]} continue
-            if {[string match spare_* [plain [$inst getName]]] && ![dict exists $reached [$inst getId]]} {
-                incr spare_flops
-                continue
+
+            # Leave out the unused spare flops
+            # A spare flop on the list of used spares is a design flop and must be clocked like one.
+            set inst_name [plain [$inst getName]]
+            if {[string match spare_* $inst_name]} {
+                if {[dict exists $listed_spares $inst_name]} {
+                    incr listed_flops
+                } elseif {![dict exists $reached [$inst getId]]} {
+                    incr spare_flops
+                    continue
+                }
             }
             incr flops
             if {![dict exists $reached [$inst getId]]} {
@@ -440,8 +476,13 @@ if {"gating" in $sections} {
         }
         if {!$flops} { error "the database has no flop" }
         puts "check_final: $spare_flops unused spare flops left out, because their clock pins are tied low (the spares section checks them)"
-        result [expr {![llength $unclocked]}] "flops on a clock" \
-            "[llength $unclocked] of $flops flops not reached from a clock port, $spare_flops unused spare flops left out[expr {[llength $unclocked] ? {: } : {}}][join [lrange $unclocked 0 9] {, }]"
+        puts "check_final: $listed_flops spare flops on the list of used spares counted as design flops"
+        if {$spare_list_error ne ""} {
+            result 0 "flops on a clock" "cannot tell the used spare flops: $spare_list_error"
+        } else {
+            result [expr {![llength $unclocked]}] "flops on a clock" \
+                "[llength $unclocked] of $flops flops not reached from a clock port, $listed_flops listed spare flops among them, $spare_flops unused spare flops left out[expr {[llength $unclocked] ? {: } : {}}][join [lrange $unclocked 0 9] {, }]"
+        }
 
         # Match each ungated group with a reason
         set used [dict create]
@@ -560,7 +601,8 @@ if {"clocks" in $sections} {
         set spare_pins 0
         foreach pin [sta::all_registers -clock_pins] {
             set inst [sta::sta_to_db_inst [$pin instance]]
-            if {[string match spare_* [plain [$inst getName]]] && ![dict exists $clocked [$inst getId]]} {
+            set inst_name [plain [$inst getName]]
+            if {[string match spare_* $inst_name] && ![dict exists $listed_spares $inst_name] && ![dict exists $clocked [$inst getId]]} {
                 incr spare_pins
                 continue
             }
@@ -590,6 +632,10 @@ if {"clocks" in $sections} {
             set timed 0
             dict for {key entries} $arrivals {
                 if {[lindex $key 1] eq $corner && [lindex $key 2] eq "flop"} { incr timed [llength $entries] }
+            }
+            if {$spare_list_error ne ""} {
+                result 0 "clock arrivals $corner" "cannot tell the used spare flops: $spare_list_error"
+                continue
             }
             result [expr {$timed == $flop_pins}] "clock arrivals $corner" \
                 "$timed of $flop_pins flop clock pins have a propagated arrival, $spare_pins clock pins of unused spare flops left out"
@@ -646,8 +692,10 @@ if {"clocks" in $sections} {
 
 # 6. Spare cells
 # A cluster is complete when it holds exactly the mix below, named <cluster>_<kind>_<index>, and its
-# tie cells. Every spare input must sit on a tie net of its own cluster and every output must be left
-# open, so that no spare takes part in the logic until an ECO wires it in.
+# tie cells. A spare is in use when an input sits off the tie nets of its cluster or its output has a
+# load. The spares in use must be those on the list of used spares (FINAL_SPARES_USED). Every other
+# spare keeps its inputs on a tie net of its own cluster and its output open, so that no spare takes
+# part in the logic until an ECO wires it in and lists it.
 proc centre_of {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -718,6 +766,27 @@ if {"spares" in $sections} {
             foreach member $members { lappend spares [list $cluster {*}$member] }
         }
 
+        # Find the spares in use
+        # Tie cells are not spares, so a list that names one fails.
+        set in_use [dict create]
+        set spare_kinds [dict create]
+        foreach spare $spares {
+            lassign $spare cluster inst kind
+            if {$kind eq "tielo"} continue
+            set inst_name [plain [$inst getName]]
+            dict set spare_kinds $inst_name $kind
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL"} continue
+                if {[$iterm isInputSignal] && ![regexp "^${cluster}_tie_\[0-9\]+\$" [plain [$net getName]]]} {
+                    dict set in_use $inst_name 1
+                } elseif {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                    dict set in_use $inst_name 1
+                }
+            }
+        }
+        set unread [expr {$spare_list_error eq "" ? "" : "cannot read the list of used spares ($spare_list_error), so every spare counts as unlisted, "}]
+
         # Compare each cluster with the mix
         set complete {}
         set faults {}
@@ -752,13 +821,53 @@ if {"spares" in $sections} {
         result [expr {![llength $faults]}] "spare clusters" \
             "[llength $complete] of [dict size $clusters] clusters hold the mix of $mix_cells cells and their ties, [llength $misnamed] spares misnamed[listed $faults]"
 
+        # Check that the list names spares of this database
+        set listed_count 0
+        if {$spare_list_error ne ""} {
+            result 0 "spare list" "cannot complete: $spare_list_error"
+        } else {
+            set faults {}
+            set seen [dict create]
+            foreach entry $spare_list {
+                lassign $entry number inst_name
+                if {![dict exists $spare_kinds $inst_name]} {
+                    lappend faults "line $number names $inst_name, which is not a spare cell of the database"
+                } elseif {[dict exists $seen $inst_name]} {
+                    lappend faults "line $number names $inst_name again"
+                } else {
+                    incr listed_count
+                }
+                dict set seen $inst_name 1
+            }
+            result [expr {![llength $faults]}] "spare list" \
+                "$listed_count spares listed in $spare_list_path, [faults_found $faults]"
+        }
+
+        # Check that every listed spare is in use
+        set idle {}
+        dict for {inst_name number} $listed_spares {
+            if {[dict exists $spare_kinds $inst_name] && ![dict exists $in_use $inst_name]} { lappend idle $inst_name }
+        }
+        figure spares_listed $listed_count
+        figure spares_in_use [dict size $in_use]
+        puts "check_final: spares in use: [expr {[dict size $in_use] ? [join [lsort [dict keys $in_use]] {, }] : {none}}]"
+        if {$spare_list_error ne ""} {
+            result 0 "listed spares used" "cannot complete: $spare_list_error"
+        } else {
+            result [expr {![llength $idle]}] "listed spares used" \
+                "$listed_count spares listed, [expr {$listed_count - [llength $idle]}] of them in use, [dict size $in_use] spares in use in the database, [llength $idle] listed spares unused[listed $idle]"
+        }
+
         # Check that every spare input sits on a tie net of its own cluster
         set tie_fanout 8
         set faults {}
         set inputs 0
+        set unlisted 0
         set tie_nets [dict create]
         foreach spare $spares {
             lassign $spare cluster inst kind
+            if {[dict exists $listed_spares [plain [$inst getName]]]} continue
+            if {$kind ne "tielo"} { incr unlisted }
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 incr inputs
@@ -791,15 +900,15 @@ if {"spares" in $sections} {
                 if {$loads > $tie_fanout} { lappend faults "$net_name has $loads loads, more than $tie_fanout" }
             }
         }
-        result [expr {![llength $faults]}] "spare inputs on ties" \
-            "$inputs spare inputs on [dict size $tie_nets] nets, [faults_found $faults]"
+        result [expr {$spare_list_error eq "" && ![llength $faults]}] "spare inputs on ties" \
+            "$unread$inputs inputs of $unlisted unlisted spares on [dict size $tie_nets] nets, [faults_found $faults]"
 
-        # Check that every spare output is left open
+        # Check that every unlisted spare output is left open
         set faults {}
         set outputs 0
         foreach spare $spares {
             lassign $spare cluster inst kind
-            if {$kind eq "tielo"} continue
+            if {$kind eq "tielo" || [dict exists $listed_spares [plain [$inst getName]]]} continue
             foreach iterm [$inst getITerms] {
                 if {![$iterm isOutputSignal]} continue
                 incr outputs
@@ -812,8 +921,8 @@ if {"spares" in $sections} {
                 }
             }
         }
-        result [expr {![llength $faults]}] "spare outputs open" \
-            "[expr {$outputs - [llength $faults]}] of $outputs spare outputs unconnected or without a load[listed $faults]"
+        result [expr {$spare_list_error eq "" && ![llength $faults]}] "spare outputs open" \
+            "$unread[expr {$outputs - [llength $faults]}] of $outputs outputs of unlisted spares unconnected or without a load[listed $faults]"
 
         # Find each cluster's centroid and spread
         set spread_limit 60.0
@@ -845,7 +954,30 @@ if {"spares" in $sections} {
             [format "%d of %d spares farther than %.0f um from their cluster's centroid, worst %.1f um (%s)%s" \
                 [llength $faults] [llength $spares] $spread_limit $worst_spread $worst_member [listed $faults]]
 
-        # Measure each flop's distance to the complete clusters
+        # Count a complete cluster as available while every kind of the mix has a member not in use
+        # A cluster that an ECO has drawn on still serves a new fix, but only with the cells it has left.
+        set mix_kinds [lmap {kind master count} $cluster_mix { set kind }]
+        set available {}
+        set drawn_on 0
+        foreach cluster $complete {
+            set free [dict create]
+            set taken 0
+            foreach member [dict get $clusters $cluster] {
+                lassign $member inst kind
+                set inst_name [plain [$inst getName]]
+                if {$kind eq "tielo"} continue
+                if {[dict exists $in_use $inst_name] || [dict exists $listed_spares $inst_name]} {
+                    incr taken
+                } else {
+                    dict set free $kind 1
+                }
+            }
+            if {$taken} { incr drawn_on }
+            if {[dict size $free] == [llength $mix_kinds]} { lappend available $cluster }
+        }
+        puts "check_final: [llength $available] of [llength $complete] complete clusters available, $drawn_on drawn on by an ECO"
+
+        # Measure each flop's distance to the available clusters
         set reach_limit 500.0
         set flops 0
         set total 0.0
@@ -861,7 +993,7 @@ if {"spares" in $sections} {
             set centre [centre_of $inst]
             set nearest ""
             set near 0
-            foreach cluster $complete {
+            foreach cluster $available {
                 set reach [distance $centre [dict get $centroids $cluster]]
                 if {$nearest eq "" || $reach < $nearest} { set nearest $reach }
                 if {$reach <= $reach_limit} { incr near }
@@ -876,17 +1008,17 @@ if {"spares" in $sections} {
             if {$nearest > $reach_limit} { lappend beyond [format "%s %.1f um" [plain [$inst getName]] $nearest] }
         }
         if {!$flops} { error "the database has no flop" }
-        if {![llength $complete]} {
-            result 0 "spare reach" "no complete cluster serves the $flops flops"
+        if {![llength $available]} {
+            result 0 "spare reach" "no available cluster serves the $flops flops"
         } else {
             figure spare_reach_worst_um [format %.1f $worst]
-            puts [format "check_final: nearest complete cluster %.1f um from a flop on average, %.1f um at worst (%s)" \
+            puts [format "check_final: nearest available cluster %.1f um from a flop on average, %.1f um at worst (%s)" \
                 [expr {$total / $flops}] $worst $worst_flop]
-            puts [format "check_final: flops with 0, 1, 2 and 3 or more complete clusters within %.0f um: %d, %d, %d, %d" \
+            puts [format "check_final: flops with 0, 1, 2 and 3 or more available clusters within %.0f um: %d, %d, %d, %d" \
                 $reach_limit $served(0) $served(1) $served(2) $served(3)]
             result [expr {![llength $beyond]}] "spare reach" \
-                [format "%d of %d flops farther than %.0f um from a complete cluster, worst %.1f um (%s)%s" \
-                    [llength $beyond] $flops $reach_limit $worst $worst_flop [listed $beyond]]
+                [format "%d of %d flops farther than %.0f um from an available cluster (complete, with an unused cell of every kind, %d of %d clusters), worst %.1f um (%s)%s" \
+                    [llength $beyond] $flops $reach_limit [llength $available] [dict size $clusters] $worst $worst_flop [listed $beyond]]
         }
 
         # Derive the regions from the SRAM matrix and its halos

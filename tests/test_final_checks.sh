@@ -22,12 +22,14 @@ check() {
 }
 
 # Copy the base database
+# The corner SPEFs are copied too where the final report wrote them, so that the clocks section reads
+# them instead of writing scaled copies outside the test folder.
 echo "test-final-checks: base $base"
 mkdir -p "$out"
-for suffix in odb sdc spef; do
-    rm -f "$out/base.$suffix"
-    if [ -f "${base%.odb}.$suffix" ]; then
-        cp "${base%.odb}.$suffix" "$out/base.$suffix"
+for suffix in .odb .sdc .spef _slow.spef _fast.spef; do
+    rm -f "$out/base$suffix"
+    if [ -f "${base%.odb}$suffix" ]; then
+        cp "${base%.odb}$suffix" "$out/base$suffix"
     fi
 done
 if [ ! -f "$out/base.odb" ] || [ ! -f "$out/base.sdc" ]; then
@@ -36,6 +38,17 @@ if [ ! -f "$out/base.odb" ] || [ ! -f "$out/base.sdc" ]; then
 fi
 spef=""
 [ -f "$out/base.spef" ] && spef="FINAL_SPEF=$out/base.spef"
+
+# Keep the base database's list of used spares
+# Every check reads FINAL_SPARES_USED, and the lists made below start from it.
+mkdir -p "$out/lists"
+if [ -n "$FINAL_SPARES_USED" ] && [ -r "$FINAL_SPARES_USED" ]; then
+    echo "test-final-checks: used spares from $FINAL_SPARES_USED"
+    sed -e 's/^[[:space:]]*//' -e 's/[[:space:]]*$//' -e '/^#/d' -e '/^$/d' "$FINAL_SPARES_USED" > "$out/lists/base_spares.txt"
+else
+    fail "FINAL_SPARES_USED names no readable list of used spares for the base database"
+    : > "$out/lists/base_spares.txt"
+fi
 
 # Run every check on the unchanged database
 echo "test-final-checks: good database"
@@ -153,6 +166,111 @@ if BAD_CASE=no_spares BAD_IN="$out/base.odb" BAD_OUT="$out/no_spares.odb" \
     rm -f "$out/no_spares.odb"
 else
     fail "no_spares could not be made (see $out/no_spares.make.log)"
+fi
+
+# Expect the named items to pass
+passes() {
+    name=$1
+    shift
+    for item in "$@"; do
+        if grep -qF "check_final: PASS $item (" "$out/$name.log"; then
+            pass "$name passes '$item'"
+        else
+            fail "$name did not pass '$item' (see $out/$name.log)"
+        fi
+    done
+}
+
+# Expect a bad list of used spares to fail on the good database
+bad_spare_list() {
+    name=$1
+    item=$2
+    list=$3
+    echo "test-final-checks: bad spare list $name"
+    passes_on_good "$name" "$item" || return
+    check FINAL_ODB="$out/base.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS=spares FINAL_SPARES_USED="$list" \
+        > "$out/$name.log" 2>&1
+    judge "$name" "$item" $?
+}
+
+# List a tie cell, a design register and a spare that no net uses
+{ cat "$out/lists/base_spares.txt"; echo spare_c0r3b_tielo_0; } > "$out/lists/tie_listed.txt"
+bad_spare_list tie_listed "spare list" "$out/lists/tie_listed.txt"
+{ cat "$out/lists/base_spares.txt"; echo 'u_cic.stat_shot_done$_DFF_PN0_'; } > "$out/lists/design_cell_listed.txt"
+bad_spare_list design_cell_listed "spare list" "$out/lists/design_cell_listed.txt"
+{ cat "$out/lists/base_spares.txt"; echo spare_c0r3b_nand2_3; } > "$out/lists/idle_listed.txt"
+bad_spare_list idle_listed "listed spares used" "$out/lists/idle_listed.txt"
+
+# List the clock gate of every cluster that the spare names allow, so that no cluster stays available
+{
+    cat "$out/lists/base_spares.txt"
+    for column in 0 1 2 3 4 5 6 7 8; do
+        for row in 0 1 2 3 4 5; do
+            for part in a b c d; do echo "spare_c${column}r${row}${part}_icg_0"; done
+        done
+    done
+} > "$out/lists/every_icg_listed.txt"
+bad_spare_list every_icg_listed "spare reach" "$out/lists/every_icg_listed.txt"
+
+# Expect a missing or unset list to fail, never to pass
+rm -f "$out/lists/missing.txt"
+bad_spare_list missing_spare_list "spare list" "$out/lists/missing.txt"
+echo "test-final-checks: bad spare list unset_spare_list"
+env -u FINAL_SPARES_USED PROJECT_DIR="$PWD" FINAL_ODB="$out/base.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS=spares \
+    openroad -exit -no_init -threads 4 scripts/check_final.tcl > "$out/unset_spare_list.log" 2>&1
+judge unset_spare_list "spare list" $?
+
+# Apply the rehearsal ECO's patch to a copy
+patched_database() {
+    name=$1
+    leave_tied=$2
+    echo "test-final-checks: patched database $name"
+    rm -f "$out/$name.odb"
+    if ! PATCH_IN="$out/base.odb" PATCH_OUT="$out/$name.odb" PATCH_FILE=eco/rehearsal/patch.tcl \
+            PATCH_SPARES="$out/lists/${name}_patch.txt" PATCH_LEAVE_TIED="$leave_tied" \
+            openroad -exit -no_init -threads 4 "$cases/patched_database.tcl" > "$out/$name.make.log" 2>&1 \
+            || [ ! -f "$out/$name.odb" ]; then
+        fail "$name could not be made (see $out/$name.make.log)"
+        return 1
+    fi
+    cat "$out/lists/base_spares.txt" "$out/lists/${name}_patch.txt" > "$out/lists/${name}_all.txt"
+    echo "test-final-checks: $name uses $(tr '\n' ' ' < "$out/lists/${name}_patch.txt")"
+}
+
+# Expect the patched copy to pass with its whole list and to fail with one used spare left off
+# The base SPEF misses the patch's wires, which the clock arrivals do not need.
+if patched_database patched ""; then
+    check FINAL_ODB="$out/patched.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS=spares \
+        FINAL_SPARES_USED="$out/lists/patched_all.txt" > "$out/patched_listed.log" 2>&1
+    if [ $? -ne 0 ]; then
+        fail "patched_listed was refused (see $out/patched_listed.log)"
+    fi
+    passes patched_listed "spare list" "listed spares used" "spare inputs on ties" "spare outputs open" \
+        "spare clusters" "spare reach"
+
+    sed '$d' "$out/lists/patched_all.txt" > "$out/lists/patched_short.txt"
+    echo "test-final-checks: patched database with $(tail -n 1 "$out/lists/patched_all.txt") left off its list"
+    check FINAL_ODB="$out/patched.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS=spares \
+        FINAL_SPARES_USED="$out/lists/patched_short.txt" > "$out/patched_short.log" 2>&1
+    status=$?
+    judge patched_short "spare inputs on ties" $status
+    judge patched_short "spare outputs open" $status
+
+    echo "test-final-checks: patched database, clocks of the listed spare flop"
+    check FINAL_ODB="$out/patched.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS="gating clocks" $spef \
+        FINAL_SPARES_USED="$out/lists/patched_all.txt" > "$out/patched_clocks.log" 2>&1
+    passes patched_clocks "flops on a clock" "clock arrivals slow" "clock arrivals fast"
+    rm -f "$out/patched.odb"
+fi
+
+# Expect a listed spare flop without a clock to fail
+if patched_database patched_unclocked spare_c0r3b_dff_0/CLK; then
+    check FINAL_ODB="$out/patched_unclocked.odb" FINAL_SDC="$out/base.sdc" FINAL_SECTIONS="gating clocks" $spef \
+        FINAL_SPARES_USED="$out/lists/patched_unclocked_all.txt" > "$out/patched_unclocked.log" 2>&1
+    status=$?
+    judge patched_unclocked "flops on a clock" $status
+    judge patched_unclocked "clock arrivals slow" $status
+    rm -f "$out/patched_unclocked.odb"
 fi
 
 echo "test-final-checks: $passed passed, $failed failed"
