@@ -2,7 +2,7 @@ Release 1.2
 ===========
 
 Release 1.2 is commit 564cc26.
-It was built from a clean clone of that commit in a folder beside the project's, with ``make signoff`` on eight threads (run final-564cc26), and ``signoff run signoff/beardfish_dec.toml --release`` then judged the same database with the locked limits compared (run release-1.2).
+It was built from a clean clone of that commit in ../rel12, a folder beside the project's, with ``make signoff`` on eight threads (run final-564cc26), and ``signoff run signoff/beardfish_dec.toml --release`` then judged the same database with the locked limits compared (run release-1.2).
 Both sign-off runs ended with SIGNOFF PASS, with the lock compared, and every check of the project's own passed (12 of 12 steps).
 Its figures are those of run final-69f1012: setup +0.616 ns, hold +0.068 ns, power 36.81 mW, clock buffers and gates 6.21 mW, hold buffers 1,103 (1.04% of cell area), utilization 52.32%, and 34 spare clusters of 14,374 um2 (1.85% of cell area).
 
@@ -23,7 +23,7 @@ The first start of ``make signoff`` in the clone refused, as the new guard shoul
 
 .. code-block:: text
 
-   signoff: FAIL 2 processes still work in /work/rel12; stop them before you start again:
+   signoff: FAIL 2 processes still work in ../rel12; stop them before you start again:
    signoff:     12831 (working directory) bash /dev/fd/3
    signoff:     12845 (working directory) sleep 20
 
@@ -31,7 +31,7 @@ Started again from outside the folder, it ran through:
 
 .. code-block:: text
 
-   signoff: no other process works in /work/rel12
+   signoff: no other process works in ../rel12
    signoff: started make --no-print-directory signoff-steps (pid 12879, watchman 12878)
 
 Rebuild

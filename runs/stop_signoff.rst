@@ -51,15 +51,15 @@ Note that ``make -n signoff`` runs the wrapper and its check too, because make r
 Synthetic tree
 --------------
 
-The wrapper ran a shell script that starts ``setsid sleep 1001``, ``bash -c 'nohup sleep 1002 & sleep 1003'``, a double fork into ``sleep 1004`` in a new session, and ``sleep 1000`` in the foreground.
+The wrapper ran, in a scratch folder outside the project (DEMO below), a shell script that starts ``setsid sleep 1001``, ``bash -c 'nohup sleep 1002 & sleep 1003'``, a double fork into ``sleep 1004`` in a new session, and ``sleep 1000`` in the foreground.
 Before each stop ``ps`` showed the following (the first two lines are the wrapper and its watchman).
 The daemon ``sleep 1004`` has the wrapper as its parent because of the subreaper.
 
 .. code-block:: text
 
      PID  PPID  PGID   SID STAT COMMAND
-   19118 19115 19118 19118 Ss   /usr/bin/python3 scripts/run_contained.py --checkout /tmp/contain_demo --label demo -- ./tree.sh
-   19121 19118 19121 19121 Ss   /usr/bin/python3 scripts/run_contained.py --checkout /tmp/contain_demo --label demo -- ./tree.sh
+   19118 19115 19118 19118 Ss   /usr/bin/python3 scripts/run_contained.py --checkout DEMO --label demo -- ./tree.sh
+   19121 19118 19121 19121 Ss   /usr/bin/python3 scripts/run_contained.py --checkout DEMO --label demo -- ./tree.sh
    19122 19118 19118 19118 S    /bin/bash ./tree.sh
    19123 19122 19123 19123 Ss   sleep 1001
    19124 19122 19118 19118 S    bash -c nohup sleep 1002 >/dev/null 2>&1 & sleep 1003
@@ -113,8 +113,8 @@ A command that ends by itself gave its own status back (``bash -c 'exit 3'`` gav
 Real target
 -----------
 
-A scratch clone of commit ba6417a was made at /var/cache/beardfish/stopdemo/main, with the changed Makefile target and the wrapper copied in, and a build folder of its own behind its build link.
-Processes were listed by a loop over /proc that prints every process whose working directory or command line lies under /var/cache/beardfish/stopdemo, or that carries the clone's ``BEARDFISH_RUN`` (the tie is in brackets).
+A scratch clone of commit ba6417a was made at SCRATCH/main, SCRATCH being a scratch folder outside the project, with the changed Makefile target and the wrapper copied in, and a build folder of its own behind its build link.
+Processes were listed by a loop over /proc that prints every process whose working directory or command line lies under SCRATCH, or that carries the clone's ``BEARDFISH_RUN`` (the tie is in brackets).
 
 ``make signoff`` was started in its own session.
 Synthesis took 33 s and the floorplan 26 s, and after 1 min 54 s OpenROAD was in global placement on eight threads:
@@ -122,9 +122,9 @@ Synthesis took 33 s and the floorplan 26 s, and after 1 min 54 s OpenROAD was in
 .. code-block:: text
 
    [cwd]       19324     1 19324 19324  01:54 make signoff
-   [cwd,cmd]   19328 19324 19324 19324  01:54 /usr/bin/python3 scripts/run_contained.py --checkout /var/cache/beardfish/stopdemo/main ...
+   [cwd,cmd]   19328 19324 19324 19324  01:54 /usr/bin/python3 scripts/run_contained.py --checkout SCRATCH/main ...
    [cwd,env]   19330 19328 19324 19324  01:54 make --no-print-directory signoff-steps
-   [cmd,env]   21316 21305 19324 19324  00:34 tee -a /var/cache/beardfish/stopdemo/build/flow/logs/ihp-sg13g2/beardfish_dec/base/3_3_place_gp.tmp.log
+   [cmd,env]   21316 21305 19324 19324  00:34 tee -a SCRATCH/build/flow/logs/ihp-sg13g2/beardfish_dec/base/3_3_place_gp.tmp.log
    [cmd,env]   21319 21318 19324 19324  00:34 /usr/local/bin/openroad.bin -exit -no_init -threads 8 -no_splash /opt/orfs/flow/scripts/global_place.tcl ...
 
 A SIGTERM to the process group 19324 ended all 13 processes within one second.
@@ -170,8 +170,8 @@ While the processes of the first row were running, ``make signoff`` in the clone
 
 .. code-block:: text
 
-   signoff: FAIL 11 processes still work in /var/cache/beardfish/stopdemo/main; stop them before you start again:
-   signoff:       430 (command line, working directory, open file) /var/cache/beardfish/stopdemo/build/ci/function/mutants/bench0/obj/bench ...
+   signoff: FAIL 11 processes still work in SCRATCH/main; stop them before you start again:
+   signoff:       430 (command line, working directory, open file) SCRATCH/build/ci/function/mutants/bench0/obj/bench ...
    signoff:     31137 (working directory) make --no-print-directory signoff-function
    signoff:     31139 (working directory, open file) /opt/eda/bin/python3 -I -B -c import sys; ... /opt/signoff run sign...
    make: *** [Makefile:233: signoff] Error 3
@@ -183,9 +183,9 @@ With the wrapper, the SIGTERM to the top make reached the wrapper through make, 
 
    signoff: received SIGTERM
    signoff: stopping 19 processes:
-   signoff:     24630 make -f /var/cache/beardfish/stopdemo/stopdemo.mk --no-print-directory old-shape
+   signoff:     24630 make -f SCRATCH/stopdemo.mk --no-print-directory old-shape
    signoff:     24635 /opt/eda/bin/python3 -I -B -c import sys; ... /opt/signoff run sign...
-   signoff:     25251 /var/cache/beardfish/stopdemo/build/ci/function/bench/obj/bench +verilator+seed+1 +test=rst_core +seed=6 ...
+   signoff:     25251 SCRATCH/build/ci/function/bench/obj/bench +verilator+seed+1 +test=rst_core +seed=6 ...
    signoff: stopped
 
 After the SIGKILL to the process group, the watchman stopped 11 benches that the sign-off command had left behind.
