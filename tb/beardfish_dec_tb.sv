@@ -18,6 +18,12 @@ module beardfish_dec_tb;
   localparam int READY_LOW = 2;
   localparam int READY_TO_HEADER = 3;
 
+  localparam int CAUSE_RESET = 0;
+  localparam int CAUSE_CHANGE = 1;
+  localparam int FRAME_SHOTS = 128;
+  localparam int PASS_SHOTS = 8;
+  localparam int STARTUP_SAMPLES = 6;
+
   typedef struct {
     bit [15:0] data;
     bit        dest;
@@ -159,14 +165,50 @@ module beardfish_dec_tb;
   real last_core_reset;
   int old_bursts_taken;
   int link_resets;
+  bit rx_header_expected;
   event header_taken;
   event burst_taken;
+
+  // Sequence starts and first frames
+  int sequence_cause[int];
+  int sequence_positions[int];
+  int sequence_shots;
+  int shots_since_reset;
+  int previous_cause;
+  int header_beats;
+  int marker_bursts;
+  int plain_bursts;
+  int first_frames_after_reset;
+  int first_frames_after_change;
+  int later_frames;
+  int early_ends;
+  int quick_changes;
+  int two_frame_changes;
+  int core_resets_in_rows;
+  int core_resets_in_bursts;
+  int link_resets_in_bursts;
+  int count_wraps;
+  int frame_count_sequence;
+  int frame_count_frame;
+  int frame_count;
+  bit constant_input;
+  int constant_sample;
+  int settle_sequence;
+  int settled_channels;
 
   function automatic void fail(string message);
     errors++;
     if (errors <= ERRORS_SHOWN) begin
       $display("ERROR %0d ns: %s", longint'($realtime), message);
     end
+  endfunction
+
+  function automatic string header_text(bit [15:0] header);
+    return $sformatf("first frame %0d count %0d", header[15], header[14:0]);
+  endfunction
+
+  function automatic bit header_matches(bit [15:0] expected, bit [15:0] received);
+    return expected[15] == received[15] && expected[14:0] == received[14:0];
   endfunction
 
   // Clocks
@@ -281,6 +323,13 @@ module beardfish_dec_tb;
     model.put_word(bus_word.data, bus_word.dest, bus_word.user, bus_word.last);
     words_taken++;
     last_progress = $realtime;
+    if (model.word_started_shot) begin
+      if (model.word_started_sequence || shots_since_reset == 0) begin
+        sequence_started();
+      end
+      sequence_shots++;
+      shots_since_reset++;
+    end
 
     // Track gapless, back-to-back shots for the throughput figure
     if (model.word_started_shot) begin
@@ -317,6 +366,32 @@ module beardfish_dec_tb;
       last_completion = core_cycle;
     end
     last_handshake = core_cycle;
+  endfunction
+
+  // Note how the sequence began and how the previous one ended
+  function automatic void sequence_started();
+    int cause;
+    string reason;
+    cause = shots_since_reset == 0 ? CAUSE_RESET : CAUSE_CHANGE;
+    reason = "a change of P";
+    if (cause == CAUSE_RESET) begin
+      reason = "a core reset";
+    end
+    if (cause == CAUSE_CHANGE && sequence_shots < FRAME_SHOTS) begin
+      early_ends++;
+      $display("[%0d ns] %s: sequence of P = %0d ends after %0d shots, before its first frame is complete",
+               longint'($realtime), test_name, sequence_positions[model.sequence_id - 1], sequence_shots);
+      if (previous_cause == CAUSE_CHANGE && sequence_shots < PASS_SHOTS) begin
+        quick_changes++;
+        $display("[%0d ns] %s: two changes of P %0d shots apart", longint'($realtime), test_name, sequence_shots);
+      end
+    end
+    sequence_cause[model.sequence_id] = cause;
+    sequence_positions[model.sequence_id] = model.positions;
+    previous_cause = cause;
+    sequence_shots = 0;
+    $display("[%0d ns] %s: sequence %0d starts with P = %0d after %s, at shot count %0d", longint'($realtime),
+             test_name, model.sequence_id, model.positions, reason, model.shot_number);
   endfunction
 
   function automatic void check_shot_done(bit blocked);
@@ -362,7 +437,30 @@ module beardfish_dec_tb;
 
   // Restart the model once the core reset has reached the logic
   function automatic void core_reset_acted();
+    bit first_frame_waiting;
     completions.delete();
+
+    // Classify a reset that meets the first frame of a sequence
+    first_frame_waiting = rx_beats > 0 && rx_header[15];
+    foreach (model.bursts[i]) begin
+      if (model.bursts[i].frame == 0) begin
+        first_frame_waiting = 1'b1;
+      end
+    end
+    if (core_cycle > 40 && first_frame_waiting) begin
+      core_resets_in_bursts++;
+      $display("[%0d ns] %s: core reset while bursts of the first frame of sequence %0d are read", longint'($realtime),
+               test_name, model.sequence_id);
+    end else if (core_cycle > 40 && sequence_shots > PASS_SHOTS && sequence_shots <= FRAME_SHOTS) begin
+      core_resets_in_rows++;
+      $display("[%0d ns] %s: core reset while rows of the first frame of sequence %0d are written (%0d shots)",
+               longint'($realtime), test_name, model.sequence_id, sequence_shots);
+    end
+    sequence_cause.delete();
+    sequence_positions.delete();
+    sequence_shots = 0;
+    shots_since_reset = 0;
+    frame_count_sequence = -1;
     // Two core resets close together may leave bursts from before the first one on their way out
     if (rst_link_n && link_high_edges > 2) begin
       if ($realtime - last_core_reset > 40.0 * LINK_PERIOD) begin
@@ -461,6 +559,8 @@ module beardfish_dec_tb;
       rx_channel = int'(m_axis_tdest);
       rx_header = m_axis_tdata;
       rx_header_time = $realtime;
+      rx_header_expected = header_expected();
+      header_beats++;
       -> header_taken;
     end else begin
       if (m_axis_tuser !== 1'b0) begin
@@ -489,8 +589,24 @@ module beardfish_dec_tb;
     end
   endfunction
 
+  // Compare the header beat with every burst that may come next, in both fields. A burst that a
+  // link reset cuts short has only this check.
+  function automatic bit header_expected();
+    int limit;
+    if (old_bursts.size() > 0 && old_bursts[0].channel == rx_channel && header_matches(old_bursts[0].header, rx_header)) begin
+      return 1'b1;
+    end
+    limit = resync ? resync_limit : 0;
+    for (int i = 0; i < model.bursts.size() && i <= limit; i++) begin
+      if (model.bursts[i].channel == rx_channel && header_matches(model.bursts[i].header, rx_header)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic bit same_burst(dec_burst_t expected);
-    if (expected.channel != rx_channel || expected.header != rx_header) begin
+    if (expected.channel != rx_channel || !header_matches(expected.header, rx_header)) begin
       return 1'b0;
     end
     foreach (expected.samples[k]) begin
@@ -528,14 +644,14 @@ module beardfish_dec_tb;
     if (resync) begin
       found = -1;
       foreach (model.bursts[i]) begin
-        if (model.bursts[i].channel == rx_channel && model.bursts[i].header == rx_header) begin
+        if (model.bursts[i].channel == rx_channel && header_matches(model.bursts[i].header, rx_header)) begin
           found = i;
           break;
         end
       end
       if (found < 0 || found > resync_limit) begin
-        fail($sformatf("burst of channel %0d, header %0d after the link reset is not among the next %0d expected",
-                       rx_channel, rx_header, resync_limit + 1));
+        fail($sformatf("burst of channel %0d, header %s after the link reset is not among the next %0d expected",
+                       rx_channel, header_text(rx_header), resync_limit + 1));
       end
 
       // Carry on from the burst received, so that one miss is reported once
@@ -550,7 +666,7 @@ module beardfish_dec_tb;
     end
 
     if (model.bursts.size() == 0) begin
-      fail($sformatf("unexpected burst of channel %0d, header %0d", rx_channel, rx_header));
+      fail($sformatf("unexpected burst of channel %0d, header %s", rx_channel, header_text(rx_header)));
       return;
     end
     expected = model.bursts.pop_front();
@@ -561,16 +677,65 @@ module beardfish_dec_tb;
           differences = {differences, $sformatf(" z%0d %0d/%0d", k, $signed(expected.samples[k]), $signed(rx_samples[k]))};
         end
       end
-      fail($sformatf("burst mismatch: expected channel %0d header %0d (sequence %0d frame %0d), received channel %0d header %0d;%s",
-                     expected.channel, expected.header, expected.sequence_id, expected.frame,
-                     rx_channel, rx_header, differences));
+      fail($sformatf("burst mismatch: expected channel %0d header %s (sequence %0d frame %0d), received channel %0d header %s;%s",
+                     expected.channel, header_text(expected.header), expected.sequence_id, expected.frame,
+                     rx_channel, header_text(rx_header), differences));
     end
     bursts_checked++;
+    if (expected.header[15]) begin
+      marker_bursts++;
+    end else begin
+      plain_bursts++;
+    end
+    if (expected.sequence_id == settle_sequence && expected.frame == 0) begin
+      check_settled(expected.channel);
+    end
+    check_count_wrap(expected);
     if (model.bursts.size() == 0 || model.bursts[0].channel == 0) begin
       frames_checked++;
-      $display("[%0d ns] %s: frame %0d of sequence %0d received, %0d bursts checked", longint'($realtime),
-               test_name, expected.frame, expected.sequence_id, bursts_checked);
+      if (expected.frame > 0) begin
+        later_frames++;
+      end else if (sequence_cause.exists(expected.sequence_id) && sequence_cause[expected.sequence_id] == CAUSE_CHANGE) begin
+        first_frames_after_change++;
+      end else if (sequence_cause.exists(expected.sequence_id)) begin
+        first_frames_after_reset++;
+      end
+      $display("[%0d ns] %s: frame %0d of sequence %0d received, %0d bursts checked, first-frame bit %0d", longint'($realtime),
+               test_name, expected.frame, expected.sequence_id, bursts_checked, expected.header[15]);
     end
+  endfunction
+
+  // A constant input must give z[6] and every later sample of frame 0, while the start-up samples
+  // z[0] to z[5] stay below it (all taps and samples are positive)
+  function automatic void check_settled(int channel);
+    logic signed [15:0] steady;
+    steady = rx_samples[STARTUP_SAMPLES];
+    for (int m = 0; m < BURST_SAMPLES; m++) begin
+      if (m < STARTUP_SAMPLES && $signed(rx_samples[m]) >= steady) begin
+        fail($sformatf("constant input, channel %0d: start-up sample z[%0d] = %0d is not below z[%0d] = %0d",
+                       channel, m, $signed(rx_samples[m]), STARTUP_SAMPLES, steady));
+      end else if (m > STARTUP_SAMPLES && $signed(rx_samples[m]) != steady) begin
+        fail($sformatf("constant input, channel %0d: z[%0d] = %0d differs from z[%0d] = %0d",
+                       channel, m, $signed(rx_samples[m]), STARTUP_SAMPLES, steady));
+      end
+    end
+    settled_channels++;
+  endfunction
+
+  // Follow the count field from frame to frame of a sequence, and note its wrap
+  function automatic void check_count_wrap(dec_burst_t expected);
+    if (expected.channel != 0) begin
+      return;
+    end
+    if (expected.sequence_id == frame_count_sequence && expected.frame == frame_count_frame + 1
+        && int'(expected.header[14:0]) < frame_count) begin
+      count_wraps++;
+      $display("[%0d ns] %s: shot count wraps at 32,768, frame %0d carries count %0d after %0d", longint'($realtime),
+               test_name, expected.frame, expected.header[14:0], frame_count);
+    end
+    frame_count_sequence = expected.sequence_id;
+    frame_count_frame = expected.frame;
+    frame_count = int'(expected.header[14:0]);
   endfunction
 
   // Drop the burst in progress and decide what flag 3 must show
@@ -610,8 +775,17 @@ module beardfish_dec_tb;
         model.set_output_loss(2);
       end
     end
+    if ((rx_beats > 0 && rx_header[15]) || (!quiet && model.bursts.size() > 0 && model.bursts[0].frame == 0)) begin
+      link_resets_in_bursts++;
+      $display("[%0d ns] %s: link reset during the bursts of the first frame of sequence %0d", longint'($realtime),
+               test_name, model.sequence_id);
+    end
     if (rx_beats > 0) begin
       bursts_lost++;
+      if (!rx_header_expected) begin
+        fail($sformatf("burst of channel %0d cut by the link reset had header %s, which is not among the next expected",
+                       rx_channel, header_text(rx_header)));
+      end
     end
     rx_beats = 0;
     resync = !quiet;
@@ -653,6 +827,9 @@ module beardfish_dec_tb;
   endfunction
 
   function automatic bit [15:0] next_sample();
+    if (constant_input) begin
+      return 16'(constant_sample);
+    end
     return 16'($signed($urandom_range(2 * sample_amplitude)) - sample_amplitude);
   endfunction
 
@@ -710,6 +887,24 @@ module beardfish_dec_tb;
       shots_pushed = 0;
     end
     stream_positions = positions;
+  endfunction
+
+  // Positive taps throughout, so that no start-up sample can reach the steady value by chance
+  function automatic void configure_constant(int positions);
+    int words[$];
+    shot_packet(words, positions, 14, 5);
+    push_packet(words);
+    words = {GROUP_SPATIAL};
+    repeat (SPATIAL_TAPS) words.push_back(2000);
+    push_packet(words);
+    words = {GROUP_COMP};
+    repeat (COMP_TAPS) words.push_back($urandom_range(4000, 1000));
+    words.push_back(15);
+    push_packet(words);
+    shots_pushed = 0;
+    stream_positions = positions;
+    constant_sample = 3000;
+    constant_input = 1'b1;
   endfunction
 
   function automatic void clear_status(int mask);
@@ -808,8 +1003,8 @@ module beardfish_dec_tb;
       waited++;
     end
     if (model.bursts.size() > 0) begin
-      fail($sformatf("%s: %0d expected bursts never arrived (next channel %0d, header %0d)", label,
-                     model.bursts.size(), model.bursts[0].channel, model.bursts[0].header));
+      fail($sformatf("%s: %0d expected bursts never arrived (next channel %0d, header %s)", label,
+                     model.bursts.size(), model.bursts[0].channel, header_text(model.bursts[0].header)));
       model.bursts.delete();
     end
   endtask
@@ -1059,7 +1254,50 @@ module beardfish_dec_tb;
     configure(2048);
     run_shots(8);
     checkpoint("P = 2,048");
+
+    // Change P twice within three shots, the first time right after the shot that triggers the first pass of P = 2,048
+    configure(1000);
+    run_shots(3);
+
+    // Let frame 0 be read to channel 8 or beyond, then hold m_axis_tready low through frame 1
+    configure(256);
+    ready_mode = READY_HIGH;
+    run_shots(FRAME_SHOTS);
+    wait_bursts(8);
+    ready_mode = READY_TO_HEADER;
+    run_shots(FRAME_SHOTS + 2);
+    wait_source_empty();
+    change_with_frames_waiting();
+
+    // The new sequence waits for both old frames, so the input stalls
+    fork
+      run_shots(FRAME_SHOTS + PASS_SHOTS);
+    join_none
+    wait_stall(2000);
+    ready_mode = READY_RANDOM;
+    checkpoint("first frame of the constant input sent");
+    constant_input = 1'b0;
     drain("pchange");
+    $display("[%0d ns] pchange: constant input settled from z[%0d] on, in %0d channels", longint'($realtime),
+             STARTUP_SAMPLES, settled_channels);
+  endtask
+
+  // Send P = 260 with a constant input while frames 0 and 1 of P = 256 wait under backpressure
+  task automatic change_with_frames_waiting();
+    int waiting[2];
+    waiting = '{0, 0};
+    foreach (model.bursts[i]) begin
+      if (model.bursts[i].sequence_id == model.sequence_id && model.bursts[i].frame < 2) begin
+        waiting[model.bursts[i].frame]++;
+      end
+    end
+    configure_constant(260);
+    settle_sequence = model.sequence_id + 1;
+    if (waiting[0] > 0 && waiting[1] == model.channels && m_axis_tready !== 1'b1) begin
+      two_frame_changes++;
+    end
+    $display("[%0d ns] pchange: P changes to 260 with %0d bursts of frame 0 and %0d of frame 1 waiting, m_axis_tready %b",
+             longint'($realtime), waiting[0], waiting[1], m_axis_tready);
   endtask
 
   // Wait until s_axis_tready has been low for this many offered cycles
@@ -1211,6 +1449,13 @@ module beardfish_dec_tb;
     wait_source_empty();
     core_reset(core_reset_length(), 256);
     checkpoint("core reset with the FIFO empty");
+
+    // Reset the core while rows 0 to 4 of the first frame are in the corner-turn
+    run_shots(5 * PASS_SHOTS);
+    push_shot(100);
+    wait_source_empty();
+    core_reset(core_reset_length(), 256);
+    checkpoint("core reset during the first frame's rows");
     fork
       keep_traffic();
     join_none
@@ -1417,10 +1662,72 @@ module beardfish_dec_tb;
     drain("random");
   endtask
 
-  // Stop a run that hangs: no word or beat for 2 ms, or 8 ms in all
+  // Run the shot count past 32,768 with back-to-back shots of 256 positions
+  task automatic test_wrap();
+    int frames;
+    if (!$value$plusargs("frames=%d", frames)) begin
+      frames = 257;
+    end
+    configure(256);
+    for (int f = 0; f < frames; f++) begin
+      run_shots(FRAME_SHOTS);
+      if (f % 16 == 15) begin
+        $display("[%0d ns] wrap: frame %0d queued, %0d bursts checked", longint'($realtime), f, bursts_checked);
+      end
+    end
+    run_shots(PASS_SHOTS);
+    checkpoint("end of the stream");
+    drain("wrap");
+  endtask
+
+  // Fail a run that never reached a case it was written for
+  function automatic void expect_case(string name, int count, int least);
+    $display("%s: %s: %0d", test_name, name, count);
+    if (count < least) begin
+      fail($sformatf("%s happened %0d times, at least %0d expected", name, count, least));
+    end
+  endfunction
+
+  function automatic void check_cases();
+    case (test_name)
+      "small", "backpressure", "config", "wrap": begin
+        expect_case("first frames after a core reset", first_frames_after_reset, 1);
+        expect_case("later frames", later_frames, 1);
+      end
+      "gaps", "rst_link": begin
+        expect_case("first frames after a core reset", first_frames_after_reset, 1);
+      end
+      "pchange": begin
+        expect_case("first frames after a change of P", first_frames_after_change, 4);
+        expect_case("sequences ended before their first frame", early_ends, 3);
+        expect_case("changes of P in quick succession", quick_changes, 1);
+        expect_case("changes of P with two frames waiting", two_frame_changes, 1);
+        expect_case("channels settled under a constant input", settled_channels, 65);
+      end
+      "rst_core", "rst_both": begin
+        expect_case("first frames after a core reset", first_frames_after_reset, 1);
+      end
+      default: ;
+    endcase
+    case (test_name)
+      "rst_core": begin
+        expect_case("core resets during the first frame's rows", core_resets_in_rows, 1);
+        expect_case("core resets during the first frame's bursts", core_resets_in_bursts, 1);
+      end
+      "rst_link": begin
+        expect_case("link resets during the first frame's bursts", link_resets_in_bursts, 1);
+      end
+      "wrap": begin
+        expect_case("shot count wraps", count_wraps, 1);
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Stop a run that hangs: no word or beat for 2 ms, or 8 ms in all (120 ms for the wrap)
   initial begin
     if (!$value$plusargs("limit_ns=%f", time_limit_ns)) begin
-      time_limit_ns = 8.0e6;
+      time_limit_ns = $test$plusargs("test=wrap") ? 1.2e8 : 8.0e6;
     end
     last_progress = 0.0;
     while ($realtime < time_limit_ns && $realtime - last_progress < 2.0e6) begin
@@ -1497,6 +1804,32 @@ module beardfish_dec_tb;
     restart_pending = 1'b0;
     link_high_core_edges = 0;
     resync_limit = RESYNC_WINDOW;
+    rx_header_expected = 1'b1;
+    sequence_cause.delete();
+    sequence_positions.delete();
+    sequence_shots = 0;
+    shots_since_reset = 0;
+    previous_cause = CAUSE_RESET;
+    header_beats = 0;
+    marker_bursts = 0;
+    plain_bursts = 0;
+    first_frames_after_reset = 0;
+    first_frames_after_change = 0;
+    later_frames = 0;
+    early_ends = 0;
+    quick_changes = 0;
+    two_frame_changes = 0;
+    core_resets_in_rows = 0;
+    core_resets_in_bursts = 0;
+    link_resets_in_bursts = 0;
+    count_wraps = 0;
+    frame_count_sequence = -1;
+    frame_count_frame = 0;
+    frame_count = 0;
+    constant_input = 1'b0;
+    constant_sample = 0;
+    settle_sequence = -1;
+    settled_channels = 0;
 
     // Hold both resets from the start
     scan_en = 1'b0;
@@ -1532,18 +1865,22 @@ module beardfish_dec_tb;
       "rst_link": test_rst_link();
       "rst_both": test_rst_both();
       "random": test_random();
+      "wrap": test_wrap();
       default: fail({"unknown test ", test_name});
     endcase
 
     // Final comparison
     checkpoint("final");
     repeat (200) @(posedge clk_link);
+    check_cases();
     $display("%s: %0d words taken, %0d shots done, %0d bursts checked (%0d frames), %0d bursts lost to link resets",
              test_name, words_taken, model.shots_done, bursts_checked, frames_checked, bursts_lost);
     $display("%s: %0d core resets (%0d bursts finished across them), %0d link resets, %0d stalled input cycles",
              test_name, core_resets, old_bursts_taken, link_resets, stall_cycles);
     $display("%s: %0d model saturations since the last core reset, worst state write latency %0d", test_name,
              model.saturations, latency_worst);
+    $display("%s: %0d header beats compared in both fields, %0d bursts checked with the first-frame bit set and %0d without",
+             test_name, header_beats, marker_bursts, plain_bursts);
     if (errors > 0) begin
       $display("%s: %0d errors", test_name, errors);
       $display("BENCH FAIL");

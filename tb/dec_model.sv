@@ -314,8 +314,9 @@ package dec_model_pkg;
       // Run the compensator job
       m = (q - 1) / 2;
       row = m % FRAME_ROWS;
+      // Put the first-frame bit above the shot count, modulo 32,768
       if (row == 0 && c == 0) begin
-        frame_header = shot_number;
+        frame_header = {m < FRAME_ROWS, shot_number[14:0]};
       end
       sum = 0;
       for (int k = 0; k < COMP_TAPS; k++) begin
