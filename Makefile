@@ -302,6 +302,27 @@ model:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/function
 
+# The shot count's wrap at 32,768 in the header: 32,904 back-to-back shots at P = 256, about 80 s of
+# simulation, which is too long for the signed-off bench runs. Verilator builds it as sign-off builds the bench,
+# with the kit's SRAM model and a model of the clock gate.
+# WRAP_RTL points at another copy of the RTL, to show that the run fails on a faulty one.
+WRAP_BUILD := build/bench_wrap
+WRAP_RTL ?= .
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_1024x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+.PHONY: bench-wrap
+bench-wrap:
+	rm -rf $(WRAP_BUILD)
+	mkdir -p $(WRAP_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j 4 \
+		--Mdir $(WRAP_BUILD)/obj --top-module beardfish_dec_tb -o bench \
+		$(SRAM_MODELS) tb/cells/sg13g2_slgcp_1.sv $(addprefix $(WRAP_RTL)/,$(RTL_FILES)) $(shell jq -r '.bench.files[]' design.json) \
+		> $(WRAP_BUILD)/build.log 2>&1 || { tail -20 $(WRAP_BUILD)/build.log; exit 1; }
+	$(WRAP_BUILD)/obj/bench +verilator+seed+1 +test=wrap +seed=10 +period_ns=9.708 > $(WRAP_BUILD)/wrap.log 2>&1; \
+		status=$$?; \
+		grep "^wrap: \|^BENCH" $(WRAP_BUILD)/wrap.log | tail -4; \
+		test $$status -eq 0 && grep -qx "BENCH PASS" $(WRAP_BUILD)/wrap.log && ! grep -q "BENCH FAIL\|^ERROR" $(WRAP_BUILD)/wrap.log
+
 # Constraints and taps on the placed database
 .PHONY: signoff-early
 signoff-early:
@@ -346,7 +367,7 @@ signoff-steps:
 	$(MAKE) --no-print-directory eco-synth eco-metal
 	@passed=0; failed=0; \
 	for step in check-power-sources signoff-run check-final scan-shift-sim reset-x-sim check-floorplan \
-		test-cell-list test-final-checks test-netlist-sim views check-views test-views; do \
+		test-cell-list test-final-checks test-netlist-sim bench-wrap views check-views test-views; do \
 		echo "signoff: make $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \

@@ -236,6 +236,7 @@ w[0] and w[1] reach before s = 0, and w[2] is the first complete CIC output.
 z[m] is formed from w[2m - 10] to w[2m + 1], so it is complete when 2m - 10 is at least 2, which is from z[6] on.
 z[0] to z[5] of every channel hold start-up, and z[6] (shot s = 55) is the first that depends on the sequence's own shots alone.
 All six lie in frame 0 (z[0] to z[15]), so the first-frame bit of the header covers them, and frame 1 holds none.
+With a constant input and positive taps the dropped LSB repeats every four shots and the combs cancel it, so the output settles exactly at z[6]: the testbench's run test=pchange checks in every channel that z[0] to z[5] lie below z[6] and that z[7] to z[15] equal it.
 The LSB that the pruning drops from I2 on its way into I3 depends on the whole sequence, so z[6] and later carry the pruning error of the section CIC in slow time, as every output does, but no start-up response.
 
 Lane schedule
