@@ -137,7 +137,8 @@ eco:
 # eco/ECO/patch.tcl, the new cones mapped onto named spare cells and existing nets, to the released
 # database, checks the spares used against eco/ECO/spares.txt, routes the touched nets again with the
 # base layers held, and writes variant ECO with its GDS.
-ECO ?= marker
+RELEASE_ECO := marker
+ECO ?= $(RELEASE_ECO)
 ECO_BUILD = build/eco/$(ECO)
 ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(ECO)
 ECO_BASE ?= $(FINAL_RESULTS)/6_final
@@ -149,20 +150,30 @@ eco-rtl: base-rtl
 	cd $(ECO_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO)/rtl.patch
 	@if diff -r -q $(ECO_BUILD)/rtl rtl > /dev/null; then \
 		echo "eco-rtl: $(ECO_BUILD)/rtl equals rtl/"; \
+	elif [ "$(ECO)" = "$(RELEASE_ECO)" ]; then \
+		echo "eco-rtl: FAIL $(ECO_BUILD)/rtl differs from rtl/, but the release's patch must give rtl/"; \
+		exit 1; \
 	else \
 		echo "eco-rtl: $(ECO_BUILD)/rtl differs from rtl/"; \
 	fi
 
-# The rebuilt base must be release 1.2's database to the bit, or no patch is applied
+# The ECO's base must be release 1.2's database to the bit, or no patch is applied
 check-base:
-	sha256sum --strict -c eco/release_1.2/database.sha256
+	@expected=$$(awk '!/^#/ { print $$1 }' eco/release_1.2/database.sha256); \
+	actual=$$(sha256sum $(ECO_BASE).odb | cut -d' ' -f1); \
+	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
+		echo "check-base: $(ECO_BASE).odb is release 1.2's database ($$expected)"; \
+	else \
+		echo "check-base: FAIL $(ECO_BASE).odb has SHA-256 '$$actual', release 1.2's is '$$expected'"; \
+		exit 1; \
+	fi
 
 eco-synth: eco-rtl $(CELL_LIST)/dont_use.txt
 	rm -rf $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(ECO)_synth $(FLOW_BUILD)/logs/ihp-sg13g2/beardfish_dec/$(ECO)_synth
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 		FLOW_VARIANT=$(ECO)_synth VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_BUILD)/,$(RTL_FILES))" synth
 
-eco-metal:
+eco-metal: check-base
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	ECO_BASE_PATH=$(abspath $(ECO_BASE)) ECO_PATCH=$(CURDIR)/eco/$(ECO)/patch.tcl ECO_SPARES=$(CURDIR)/eco/$(ECO)/spares.txt \

@@ -327,6 +327,105 @@ S9 to S12 are the other cases that the reading was asked to work through, where 
      - None needed; the chip's metal fill must be run again after a fix (integration notes).
      - run eco-rehearsal (261,002 cells before and after fill)
 
+Start-up marker
+---------------
+
+Release 1.3 changes the function (bit 15 of the burst header marks the first frame of a sequence) and makes the change in metal on release 1.2's base layers.
+The change request, the RTL diff, the metal patch (eco/marker/patch.tcl with flow/eco_metal.tcl), the testbench diff and the sign-off reports of the patched database were read by a reader who had no part in them, with the requirements and the plan.
+The reader worked each case below through the RTL and the databases, drove rtl/ with a directed harness of its own in Verilator, timed the touched nets and compared the GDS of the patched and the base database by XOR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The first patched database carried 421 of the 422 untouched clock nets with every wire segment marked TAPER, because the router writes back the nets whose non-default rule was taken off while it routed; the masks were unchanged, but sign-off's [frozen] check failed layer/Metal5 with 232 changes, and scripts/eco_masks.py, which compares shapes, did not see it.
+     - high
+     - The ECO stage keeps a copy of each such net's wire and puts it back after routing, and stops if any untouched net's wire differs from the base (the router's output is compared with a note taken before routing).
+     - run eco-marker (sign-off frozen 11 of 11, nets_rerouted 2); GDS XOR of the patched and base layouts: no difference on Via4, Metal5 or TopVia1
+   * - H2
+     - A core reset during row 15 of frame 0 (P = 256, reset at the 8th header) lets 8 bursts of the incomplete frame 0 leave, all marked, while the interface said that such a sequence sends no burst and that no output appears before a complete frame exists.
+     - low
+     - The interface now says that only a change of P stops an incomplete frame 0, that a burst leaves once row 15 of its channel is written, and that bursts released before a core reset stay marked.
+     - the reader's harness; no named testbench case (listed under weaknesses)
+   * - H3
+     - ``make eco-metal`` did not check its base, and the build folder's variant eco held release 1.0's database (a720bf6d...), so a hand run with the default base would have patched the wrong database and still passed [frozen], whose start is the same variant. ``make eco-rtl`` only printed that the release's patched RTL differed from rtl/.
+     - low
+     - ``make eco-metal`` depends on ``make check-base``, which stops unless the base has release 1.2's SHA-256, and ``make eco-rtl`` stops when the release's patched copy differs from rtl/.
+     - ``make check-base`` passes on release 1.2's database and fails on release 1.0's
+   * - H4
+     - ``u_ctrn.g_shot[1].shot[15]`` is always written with 0 and has no reset; sign-off's rtl check rests it on random runs of 20,000 cycles, which never reach frame 1 (at least 34,560 cycles).
+     - low
+     - None in the design. The point is proved by equiv against the resynthesized RTL and checked by the testbench (448 unmarked bursts in test=small) and by ``make bench-wrap``.
+     - sign-off equiv (every register proved), bench, ``make bench-wrap``
+   * - H5
+     - Registers that the new RTL removes but the base keeps: bit 15 of the shot count and its copies (``shot_count[15]``, ``context_shot[15]`` and ``[31]``, ``out_shot[15]`` and ``[31]``, ``word_shot[15]``).
+     - none
+     - They feed only each other and scan data pins, so nothing sees them with scan_en at 0, and equivalence is sound across them.
+     - sign-off equiv (5,973 of 5,973 registers), rtl
+   * - H6
+     - Power-up and reset state of the frame header registers, which have no reset.
+     - none
+     - Every frame writes its header register at row 0, channel 0 before any of its bursts is read, so no stale marker can leave.
+     - bench runs test=rst_core, test=rst_both; the reader's harness
+   * - H7
+     - New loads on the new-sequence net: 3 to 5 loads (limit 8), 24 to 53 fF, slew 0.141 to 0.282 ns at slow; its paths lose about 0.17 ns and keep +4.289 ns.
+     - none
+     - None needed.
+     - sign-off electrical and slack of the patched database
+   * - H8
+     - Antennas on the new wires, and hold on the new short path from the new-sequence flop to the header flops.
+     - none
+     - No antenna violation; hold +0.243 and +0.246 ns at fast in both modes.
+     - ECO stage (check_antennas), sign-off antenna and slack
+   * - H9
+     - Changes of P (first frame after each change, early ends, two quick changes, a change with frames waiting) and the count's wrap at 32,768 (33,100 shots).
+     - none
+     - The headers follow the specification in every case, and the testbench reaches every listed case.
+     - bench test=pchange, test=rst_core, test=rst_link, ``make bench-wrap``; the reader's harness
+   * - H10
+     - Scan and spares: only flop data pins moved, no chain changed; all 1,088 spares are still tied and unused.
+     - none
+     - None needed.
+     - ``make scan-shift-sim``, ``make check-spares``
+
+Testbench checks changed in release 1.3
+---------------------------------------
+
+The lock holds the limits alone while the function changes, so the testbench changed with the model.
+Every check of the release 1.2 testbench stays except the header's bit 15 and the count's width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - change
+     - reason
+   * - expected header of every burst (main comparison, bursts that finish across a core reset, the search after a link reset)
+     - the first-frame bit over the shot count modulo 32,768, in place of the count modulo 65,536
+     - the function changed
+   * - header comparison
+     - bit 15 and bits 14:0 are compared as two fields, and failures print both
+     - the same verdict as the 16-bit comparison, with a readable cause
+   * - header beat (new)
+     - every header beat is compared with the bursts that may come next, also on a burst that a link reset cuts short, which release 1.2 did not check
+     - a marker on a cut burst was otherwise unchecked
+   * - case counters (new)
+     - test=pchange, test=rst_core and test=rst_link fail when a case that they are written for does not happen (first frames after a reset and after each change of P, early ends, two quick changes, a change with two frames waiting, core resets during frame 0's rows and bursts, link resets during its bursts)
+     - a run that no longer reaches its case would pass silently
+   * - start-up settling (new)
+     - under a constant input, z[0] to z[5] lie below z[6] and z[7] to z[15] equal it, in every channel of test=pchange
+     - shows the start-up count that the specification derives
+   * - count wrap (new, outside the signed-off runs)
+     - ``make bench-wrap`` runs 32,904 shots to the wrap at 32,768, with a watchdog of 120 ms for that run alone
+     - a run to the wrap takes about 80 s, beyond the bench's time budget
+
 Protocol models
 ---------------
 

@@ -303,7 +303,8 @@ Within a frame the bursts leave in channel order 0 to C-1, and frames leave in o
 A sequence starts with the first shot after a core reset and with every shot start at which a new P takes effect.
 The filters restart there, so the first samples of every channel hold their start-up response (z[0] to z[5], derived in the Beardfish-DEC specification, section Start-up response).
 They all lie in frame 0, so you can set aside a burst whose first-frame bit is 1, or its first six samples, without tracking resets or changes of P.
-A sequence that ends before its frame 0 is complete sends no burst, and the next sequence's frame 0 carries the bit.
+A change of P before frame 0 is complete stops that frame, so none of its bursts is sent, and the next sequence's frame 0 carries the bit.
+A burst leaves as soon as row 15 of its channel is written, so a core reset during row 15 of frame 0 ends a sequence whose first bursts have already left, with the bit set, and the bursts of the other channels never follow.
 Releases up to 1.2 carried the shot count modulo 65,536 in all 16 bits.
 
 Backpressure
@@ -332,6 +333,6 @@ Both resets are active low and must be held for their minimum length with both c
      - ``m_axis_tvalid`` falls at once and stays low until two clk_link edges after the pin rises; every burst not yet completely sent is lost, and the core side sets flag 3 if any word was waiting; the core resumes with the next whole burst
    * - both
      - the longer of the two
-     - the block starts empty; no output appears before a complete frame exists
+     - the block starts empty; no burst appears before row 15 of frame 0 has been written for its channel
 
 After its reset has ended, each port behaves normally: ``s_axis_tready`` rises one cycle after the core registers leave reset and a word can be accepted from then on, and ``m_axis_tvalid`` can rise in the first cycle if a burst is waiting.

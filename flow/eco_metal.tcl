@@ -288,6 +288,24 @@ foreach net [$block getNets] {
     if {[string match spare_*_tie_* [$net getName]]} { $net setDoNotTouch 1 }
 }
 
+# Note the wire of every untouched net
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    set signature {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend signature [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $signature
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $touched} continue
+    dict set wires_before [$net getName] [wire_signature $net]
+}
+
 # Route the touched nets again
 foreach name $touched {
     set net [$block findNet $name]
@@ -355,6 +373,18 @@ if {[llength [$block getInsts]] != [dict size $cells_before]} {
     utl::error FLW 980 "Fill added [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells, which would change the base layers."
 }
 global_connect
+
+# Stop if any untouched net's wire differs from the base
+set moved {}
+dict for {name signature} $wires_before {
+    if {[wire_signature [$block findNet $name]] ne $signature} {
+        lappend moved [plain $name]
+    }
+}
+if {[llength $moved]} {
+    utl::error FLW 985 "[llength $moved] untouched nets changed their wires: [join [lrange $moved 0 9] {, }]."
+}
+puts "eco_metal: [dict size $wires_before] untouched nets keep their base wires"
 
 # Write the result
 set output $::env(ECO_OUTPUT)
