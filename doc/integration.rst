@@ -3,11 +3,25 @@ Integration notes
 
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, on IHP SG13G2.
 It holds nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and runs on two asynchronous clocks, ``clk_core`` at 103 MHz and ``clk_link`` at 62.5 MHz.
-This page describes release 1.2 (commit 564cc26), which carries spare cells for metal-only fixes in its base layers.
-Its database was signed off in run final-69f1012 (flow commit 69f1012, RTL dfbf4fe) and rebuilt from a clean checkout for the release (runs/release_1.2.rst), and every figure on this page comes from those runs unless its row names another.
+This page describes release 1.3 (runs/release_1.3.rst names its commit), which marks the first frame of a sequence in bit 15 of the burst header.
+Release 1.3 is release 1.2's database (commit 564cc26, run final-69f1012, RTL dfbf4fe) with a metal-only patch of two nets, so its base layers, outline, pins, abstract and clock tree are release 1.2's.
+The patched database was signed off in run final-0758c79 and rebuilt from a clean checkout for the release (runs/release_1.3.rst), and the timing, power and hold figures on this page come from those runs unless a row names another; the figures of the base layers (placement, clock tree, spares) come from release 1.2's runs.
 Releases 1.1 (commit aec9214, run final-f8ab5f1) and 1.0 (commit e5f1b7a, run final-ca6cca3) have the same RTL, ports, outline, pins and constraints; 1.1 has no spares, and 1.0 has a different clock tree. Where a figure differs, this page names the earlier releases' beside it, most importantly the clock insertion delays below.
 Both releases bound the paths into the synchronizers at half a core period, which the SDC views carry.
 What the ports do is specified in the interface description, and the README lists what is still open.
+
+Release 1.3
+-----------
+
+Only the header beat of each burst changes at the ports: bit 15 is 1 on every burst of frame 0 of a sequence, and bits 14:0 carry the shot count modulo 32,768 (the interface description, section Output stream).
+A packetizer that passed the 16-bit shot count on must now take bit 15 as a flag.
+
+The change is made in metal on wafers of release 1.2.
+Order these seven masks again: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+Metal1 changes only in two Via1 landing pads (0.052 um2 in all), and the other six carry the new wiring of two nets.
+Every other mask is release 1.2's: every layer up to and including Cont, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2.
+The abstract (LEF) and the pins are unchanged, and so are the supply grid and the clock insertion delays, so the chip's floorplan, routing, grid and clock tree stay as they are.
+Replace the netlist, SPEF, Liberty and SDC views with those of release 1.3, and run the chip's metal fill again over the block, because the fill must keep clear of the new wires.
 
 Views
 -----
@@ -367,6 +381,6 @@ A fix changes at most nine masks: Metal1 (only where a Via1 lands on a cell pin)
 TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer stay as released, and so do the grid and the pins.
 A spare flop that a fix uses is outside the scan chains unless the fix also threads it into one, and it adds one load to a clock leaf, which the ECO's sign-off times.
 
-A fix is delivered as a patch in eco/NAME (the RTL change and the mapping onto named spares), built by ``make eco-synth ECO=NAME`` and ``make eco-metal ECO=NAME`` on the released database, and signed off with its own configuration (signoff/beardfish_dec_eco_NAME.toml).
+A fix is delivered as a patch in eco/NAME (the RTL change against release 1.2's RTL, the mapping onto named spares and existing nets, and the list of spares used), built by ``make eco-synth ECO=NAME`` and ``make eco-metal ECO=NAME`` on the released database, and signed off with a configuration that carries a [frozen] table (for release 1.3, signoff/beardfish_dec.toml).
 That configuration proves the patched netlist equal to the changed RTL, holds the base layers, ports, pin shapes, pin order, outline and the masks from TopVia1 up to the released database, and runs routing, antenna, DRC, LVS, timing and the electrical checks.
 Run your chip's metal fill again after a fix, because the fill must keep clear of the new wires.

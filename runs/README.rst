@@ -451,7 +451,38 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers
      - 776,777
      - release_1.2.rst
+   * - eco-marker
+     - 20c21ce (ECO stage), eco/marker on the database of v12eco (release 1.2)
+     - metal-only patch of 2 nets, no spare, routed, GDS; second attempt (the first failed sign-off frozen on Metal5 by TAPER marks); frozen 11 of 11, nets rerouted 2
+     - +0.584 (flow)
+     - 0.00
+     - +0.068 (flow)
+     - 0
+     - 0 violations
+     - 776,777
+     - eco_marker.rst
+   * - eco-markercheck
+     - cf8eb7e (ECO stage with the wire check)
+     - the same patch again: the same database by SHA-256 (49b91954...), 48,480 untouched nets keep their wires; a bad patch stops with FLW-0985
+     - +0.584 (flow)
+     - 0.00
+     - +0.068 (flow)
+     - 0
+     - 0 violations
+     - 776,777
+     - eco_marker.rst
+   * - final-0758c79
+     - 0758c79 (testbench), database of eco-marker
+     - whole ``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``: SIGNOFF PASS (30 passed, goals 12 of 12, frozen 11 of 11)
+     - +0.616
+     - 0.00
+     - +0.068
+     - 0
+     - 0 markers
+     - 776,777
+     - final_0758c79.rst
 
-runs/signoff.csv holds the figures of the release 1.2 database, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record``).
+runs/signoff.csv holds the figures of the release 1.3 database, written by the whole run final-0758c79 (``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``).
+Before it, the file held those of release 1.2, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record`` with the configuration of that release).
 Release 1.1's record is that of commit aec9214, and release 1.0's that of commit e5f1b7a.
 runs/final.png shows the routed layout of the release 1.2 database (drawn from the GDS of run final-69f1012), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

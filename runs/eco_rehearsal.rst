@@ -131,3 +131,10 @@ The frozen check found no change in the base layers, ports, pin shapes, pin orde
 
 Not run on the rehearsal: the testbench (the change breaks the one-cycle ``stat_shot_done`` that the locked testbench checks), the gate-level benches, power, IR drop, crossings and the project's own checks.
 ``make check-spares`` would fail on it, because it holds every spare unused and three are now used.
+
+Rebuilt for release 1.3
+-----------------------
+
+The rehearsal is kept and still builds.
+``make eco-synth ECO=rehearsal`` applies the patch to release 1.2's RTL as ``make base-rtl`` restores it from rtl/, and ``make eco-metal ECO=rehearsal`` on the release 1.2 database, with the flow files of release 1.3, changed the same nine nets and masks.
+The 430 rerouted nets above were the clock nets' wires written back on the default rule (TAPER in DEF), not a new order: the stage now puts those wires back, and sign-off's frozen check counts 9 (runs/eco_marker.rst).

@@ -4,50 +4,67 @@ Beardfish-DEC is the decimation and corner-turn engine of a distributed acoustic
 It takes one 16-bit phase sample per core cycle from the phase demodulator, runs a 32-tap polyphase FIR (decimating by 4 in space), a three-stage CIC (decimating by 4 in slow time) and a 12-tap droop compensator (decimating by 2), turns the result into 16-sample channel bursts in four SRAM banks, and sends the bursts to the host-link packetizer on the link clock.
 It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks on a restricted cell list.
 
-![Routed layout, run final-69f1012](runs/final.png)
+![Routed layout of the base layers, run final-69f1012](runs/final.png)
 
-The block is **signed off and released**. Release 1.2 is commit 564cc26: it adds 34 clusters of spare cells to the base layers and a metal-only ECO procedure, rehearsed on one change. Release 1.1 (commit aec9214) sized the clock tree by load, and release 1.0 is commit e5f1b7a (see Releases below).
-The RTL and the outline are frozen (commit dfbf4fe, core 3,007.68 x 2,003.40 um).
+The block is **signed off and released**. Release 1.3 (runs/release_1.3.rst): bit 15 of the burst header marks the first frame of a sequence, whose samples hold the filters' start-up response, and the change is made in metal alone on the base layers of release 1.2 (see Releases below).
+Release 1.2 (commit 564cc26) added 34 clusters of spare cells to the base layers and a metal-only ECO procedure, release 1.1 (commit aec9214) sized the clock tree by load, and release 1.0 is commit e5f1b7a.
+The outline is frozen (core 3,007.68 x 2,003.40 um), and so are the base layers of release 1.2, built from the RTL of commit dfbf4fe; rtl/ holds revision 1.3, whose one change since then is eco/marker/rtl.patch.
 
 ## Targets and results
 
-Figures come from run final-69f1012 unless the row says otherwise: the placed database of the frozen flow (that of releases 1.0 and 1.1) with the spare clusters of flow/spares.tcl, the clock tree of flow/clock_trunk.tcl and flow/clock_feeders.tcl and the two-round repair of `make eco` (flow files of commit 69f1012, variants v12 and v12eco), and `signoff run signoff/beardfish_dec.toml --record` on that database (runs/signoff.csv, runs/final_69f1012.rst).
-The clean build of release 1.2 is recorded in runs/release_1.2.rst.
+Figures come from run final-0758c79 unless the row says otherwise: `signoff run signoff/beardfish_dec.toml --record` on release 1.3's database, which is release 1.2's database (variant v12eco, run final-69f1012: the placed database of the frozen flow with the spare clusters, the designed clock tree and the two-round repair of `make eco`) with the metal patch of eco/marker (run eco-marker) (runs/signoff.csv, runs/final_0758c79.rst, runs/eco_marker.rst).
+The base layers are release 1.2's, so figures of placement, clock tree and spares are the same in both runs.
+The clean build of release 1.3 is recorded in runs/release_1.3.rst.
 Timing is sign-off's, with parasitics extracted from the routed database (capacitance x1.12 at slow and x0.88 at fast), 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners: worst setup slack +0.616 ns, worst hold slack +0.068 ns (fast); the flow's final report gives +0.584 ns and +0.068 ns | final-69f1012 |
-| link clock | 16 ns, asynchronous | met; 1,826 crossings, every one with a listed scheme (sign-off crossings 8 of 8) | final-69f1012 |
-| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,346 cells after synthesis (34,171 with buffers and ties aside), 5,979 flops; 10 lanes gave 45,862; by unit, 37,263 with the hierarchy kept (doc/plan.rst, Units) | final-69f1012; trial-10; units-3705652 |
+| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners: worst setup slack +0.616 ns, worst hold slack +0.068 ns (fast); the flow's final report gives +0.584 ns and +0.068 ns | final-0758c79 |
+| link clock | 16 ns, asynchronous | met; every crossing with a listed scheme (sign-off crossings 8 of 8) | final-0758c79 |
+| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,346 cells after synthesis of the base RTL (34,171 with buffers and ties aside), 5,979 flops, and 41,239 for rtl/ of release 1.3; 10 lanes gave 45,862; by unit, 37,263 with the hierarchy kept (doc/plan.rst, Units) | final-69f1012, final-0758c79; trial-10; units-3705652 |
 | memories | nine 1024x64 SRAMs | nine, placed as planned | final-69f1012 |
-| throughput | 4,096-position shot in at most 4,112 cycles | 4,096 cycles | bench `test=workload`, dfbf4fe |
-| state-write latency | at most 12 cycles | 10 cycles | bench, dfbf4fe |
+| throughput | 4,096-position shot in at most 4,112 cycles | 4,096 cycles | bench `test=workload`, final-0758c79 |
+| state-write latency | at most 12 cycles | 10 cycles | bench, final-0758c79 |
 | utilization | 53% | 52.32% (776,777 um2 of cells, 14,374 um2 of them spares, and 2,375,515 um2 of SRAM); 52.08% in release 1.1 and 53.43% in release 1.0 | `make check-final`, final-69f1012 |
 | outline | 1.5:1, long side east-west, fixed at RTL freeze | 3,007.68 x 2,003.40 um core, 1.5013:1; die area a locked goal | `make check-final`, sign-off goals |
 | pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-69f1012 |
-| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist; the 68 unused spare flops are outside the chains | `make scan-shift-sim`, final-69f1012 |
-| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-69f1012 |
-| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-69f1012 |
+| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the patched netlist; the 68 unused spare flops are outside the chains | `make scan-shift-sim`, final-0758c79 |
+| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the patched netlist | `make reset-x-sim`, final-0758c79 |
+| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-0758c79 |
 | cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database, none among the spares | `make check-final`, final-69f1012 |
 | hold buffers | under 8% of cell area | 1,103 buffers, 1.04% (none at SRAM inputs) | `make check-final`, final-69f1012 |
 | clock gating | throughout | 5,604 of 5,979 flops (93.7%) behind a clock gate; the other 375 listed with reasons in scripts/clock_gating.txt | `make check-final`, final-69f1012 |
 | clock tree | gated branches balanced | designed clk_core tree, buffers sized by load; mean arrival 2.723 ns at slow and 1.149 ns at fast; spread 0.429 and 0.189 ns (bound 0.485 ns, 5% of the period); clk_link 0.069 and 0.033 ns | `make check-final`, final-69f1012 |
 | SRAM clock lead | at least 0.8 ns at slow | 1.293 ns at slow, 0.474 ns at fast on the flops' mean | `make check-final`, final-69f1012 |
-| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-69f1012 |
-| clock-pin slew | 150 ps at typical (sign-off) | 91 ps (sign-off clocks 16 of 16) | final-69f1012 |
-| static IR drop | within 3% per rail | 0.065% on the worse rail (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-69f1012 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck, the extra rules included; the kit's density rules are left to the chip's fill (see Open) | final-69f1012 |
-| testbench | self-checking, from the specification | 12 of 12 runs on the RTL; gatesim 24 of 24 on both netlists from random starts | final-69f1012 |
-| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-69f1012 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-69f1012 |
-| power (goal of release 1.1) | at most 42.0 mW on the sustained workload | 36.8 mW | final-69f1012 |
-| clock power (goal of release 1.1) | clock buffers and gates at most 10.0 mW | 6.21 mW | final-69f1012 |
-| timing margin (goal of release 1.1) | worst setup at least +0.40 ns, worst hold at least +0.05 ns | +0.616 and +0.068 ns | final-69f1012 |
+| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-0758c79 |
+| clock-pin slew | 150 ps at typical (sign-off) | 91 ps (sign-off clocks 16 of 16) | final-0758c79 |
+| static IR drop | within 3% per rail | 0.065% on the worse rail (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-0758c79 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck, the extra rules included; the kit's density rules are left to the chip's fill (see Open) | final-0758c79 |
+| testbench | self-checking, from the specification | 12 of 12 runs on the RTL of release 1.3; gatesim 24 of 24 on the resynthesized and the patched netlist from random starts; the run to the header count's wrap passes (`make bench-wrap`, outside sign-off) | final-0758c79 |
+| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-0758c79 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-0758c79 |
+| power (goal of release 1.1) | at most 42.0 mW on the sustained workload | 36.8 mW | final-0758c79 |
+| clock power (goal of release 1.1) | clock buffers and gates at most 10.0 mW | 6.21 mW | final-0758c79 |
+| timing margin (goal of release 1.1) | worst setup at least +0.40 ns, worst hold at least +0.05 ns | +0.616 and +0.068 ns | final-0758c79 |
 | spare cells (release 1.2) | every register within reach of a cluster of every kind, 1 to 2% of cell area, no excluded cell | 34 clusters of 25 spares and 7 ties; every flop within 500 um of a complete cluster (worst 324.5 um); 1.85% of cell area; no excluded or drive-1 clock cell | `make check-spares`, final-69f1012 |
 | metal-only ECO (release 1.2) | the rehearsed database passes frozen (base layers), equiv, routing, antenna, DRC, LVS and slack | passes those and electrical and clocks (9 of 9 checks); 3 spares of one cluster, 9 nets routed again, base layers and TopVia1 and above unchanged; setup +0.616 ns and hold +0.068 ns before and after (runs/eco_rehearsal.rst) | eco-rehearsal |
+| release 1.3 in metal (change request) | every sign-off check passes, frozen among them, on release 1.2's base layers; Via4 and above unchanged if it can be | SIGNOFF PASS, 30 passed: frozen 11 of 11 with cells added, removed, resized and moved all 0 and 2 nets rerouted; equiv against the resynthesized rtl/, rtl against rtl/; no spare used; Metal1 (two via pads) to Metal4 and Via1 to Via3 changed, Via4, Metal5 and TopVia1 and above unchanged (runs/eco_marker.rst) | final-0758c79, eco-marker |
 
 ## Releases
+
+### Release 1.3
+
+Release 1.3 is the commit that runs/release_1.3.rst names. It changes the function at one register pair and the layout in metal only: its base layers are those of release 1.2.
+
+- Change of function: bit 15 of `m_axis_tdata` on the header beat is 1 on every burst of frame 0 of a sequence (after a core reset or a change of P) and 0 on every other burst, and bits 14:0 carry the shot count modulo 32,768. Frame 0 holds every sample with start-up response (z[0] to z[5] of each channel, doc/plan.rst, Start-up response). Nothing else at the ports changes (doc/interface.rst, Header beat).
+- RTL: one line of rtl/dec_ctrn.sv (eco/marker/rtl.patch against release 1.2's RTL); the model, the testbench and the review table changed with it (doc/design_review.rst, Start-up marker).
+- Base: the flow rebuilds release 1.2's database from release 1.2's RTL, which `make base-rtl` restores from rtl/ and the patch and checks against the SHA-256 list of commit dfbf4fe, and `make signoff` stops unless the rebuilt database equals release 1.2's by SHA-256 (ea362027...).
+- Patch: eco/marker/patch.tcl moves the data pins of the two frame header registers' bit 15 from the held word's shot count bit onto its new-sequence flag. No spare cell is used (eco/marker/spares.txt is empty), and two nets are routed again.
+- Masks changed: Metal1 (two Via1 landing pads, 0.052 um2), Via1 to Via3 and Metal2 to Metal4, seven in all. Every base layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are as in release 1.2 (GDS XOR, runs/final_0758c79.rst), and so are the LEF and the pins (runs/eco_marker.rst).
+- Sign-off: signoff/beardfish_dec.toml now holds the [frozen] table (start: the rebuilt release 1.2 database; base layers, ports, pins, pin order and outline kept; Via4 and every mask above it held) and reads the patched database with the synthesized netlist of rtl/.
+- Runs: the whole `signoff run signoff/beardfish_dec.toml --record` on the patched database (run final-0758c79: `SIGNOFF PASS beardfish_dec: 30 passed`, goals 12 of 12, frozen 11 of 11); the project's own checks on it; the clean-clone `make signoff` and `signoff run --release` of the release in runs/release_1.3.rst.
+- Closed: every sign-off check in both modes, frozen among them; the four goals (power 36.81 mW, clock 6.21 mW, setup +0.616 ns, hold +0.068 ns); the bars of release 1.2 (hold buffers 1.04% and none at SRAM inputs, no excluded cell, eight chains of 747 or 748, the frozen outline, SRAM lead 1.293 ns at slow, spread 0.429 ns).
+- Open: as listed under Open below.
 
 ### Release 1.2
 
@@ -84,14 +101,14 @@ Release 1.0 stays buildable from commit e5f1b7a; its records stay in runs/.
 
 Closed:
 - The specification (doc/plan.rst) with its RTL freeze, frozen outline, cell counts by unit, the designed clock tree and the spare cells, the interface (doc/interface.rst), the review table (doc/design_review.rst, with the reviews of the clock plan, of the load-sized tree and of the spare plan) and the integration notes (doc/integration.rst, with what a metal-only fix can do).
-- Full-size RTL with N_LANES = 9, frozen at dfbf4fe; a bit-exact reference model and an independent self-checking testbench of 12 runs, now among the locked files; Rumur models of the corner-turn release and the FIFO restart (`make model`).
+- Full-size RTL with N_LANES = 9, frozen at dfbf4fe for the base layers, with revision 1.3 in rtl/; a bit-exact reference model and an independent self-checking testbench of 12 runs, plus the run to the header count's wrap (`make bench-wrap`); Rumur models of the corner-turn release and the FIFO restart (`make model`). The lock holds the limits alone while the function changes.
 - The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, spare clusters, a designed clk_core tree (trunk from the pin, 23 clock-gate copies, 35 regional taps, the tree builder only below them, an early SRAM leaf from the trunk, buffers sized by load and feeders counted from timing), routing, fill, and a routed-database repair (`make eco`) in two sessions that reads the sign-off extraction corners and the kit's own cell Liberty, copies clock drivers over the fanout limit, buffers overloaded SRAM outputs, balances early clock branches and repairs slew, fanout, hold and setup.
-- Spare cells and metal-only ECOs: 34 clusters in the base layers and their own check (`make check-spares`), the ECO stage (`make eco-synth`, `make eco-metal`) and its sign-off configuration, rehearsed on one change (runs/eco_rehearsal.rst).
+- Spare cells and metal-only ECOs: 34 clusters in the base layers and their own check (`make check-spares`, against the patch's list of used spares), the ECO stage (`make eco-synth`, `make eco-metal`), which holds every untouched wire to the base, and the [frozen] sign-off of release 1.3 (runs/eco_marker.rst). The rehearsal of release 1.2 (eco/rehearsal) is kept and still builds on the rebuilt base (runs/eco_rehearsal.rst).
 - Clock power by tree part, at any stage (`make clock-power`, runs/power_ca6cca3.rst); at the clock-tree stage it comes within 1.3% of the routed figure.
 - Flow against sign-off: the flow gives sign-off's setup to the picosecond and the worst hold within 4 ps on releases 1.0 and 1.1 (runs final-ca6cca3 and final-f8ab5f1); on the spare database the flow's final report reads 32 ps less setup than sign-off.
 - The hand-off views (`make views`: database, GDS, netlist, abstract, SPEF, SDC by mode and corner, Liberty at slow, typical and fast, hand-off report) and their checks (`make check-views`, `make test-views`, runs/views_3705652.rst).
 - A stopped `make signoff` ends every process that it started, and a new one refuses to start while an earlier run still works in the checkout (runs/stop_signoff.rst).
-- Releases 1.0, 1.1 and 1.2 (above).
+- Releases 1.0, 1.1, 1.2 and 1.3 (above).
 - Crossing bound: paths into every synchronizer are bounded at half a core period, so the bits of a Gray count arrive within half a period of each other (design review K5).
 
 Open:
@@ -99,7 +116,7 @@ Open:
 - Sign-off and the flow read the platform's cell Liberty (revision 0.1.3); the kit ships revision 0.1.4, whose tables differ for 81 cells. The repair times both, and `make check-views` reports the block against the kit's revision, but sign-off times only the platform's revision, and the hand-off names it.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
 - 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
-- The [frozen] layers list of sign-off names the masks that must stay unchanged, so the ECO configuration lists TopVia1 and above rather than the masks allowed to change.
+- The [frozen] layers list of sign-off names the masks that must stay unchanged, so the configurations list Via4 and above (release 1.3) or TopVia1 and above (the rehearsal) rather than the masks allowed to change.
 
 Weaknesses:
 - The tree alone still misses the spread bound on routed wires: before the balance, r12's flops spanned 0.55 ns of late arrival at slow, and six balance buffers brought the spread to 0.438 ns (0.429 ns with the spares). The feeders are legalized after they are timed, which made some taps up to 0.14 ns later than their target on tree-4f.
@@ -107,7 +124,8 @@ Weaknesses:
 - The clock pin slew at typical is 91 ps against 47 ps in release 1.0; the sizing leaves about a third of the 150 ps limit for routed wires.
 - The clock estimate at the clock-tree stage takes the platform's layer values at every corner, and `make clock-power` reuses the activity of the last sign-off run, so a new tree is judged with the released netlist's gate enable rates.
 - Spares: 6 flops have only one complete cluster within 500 um. The reach is Manhattan and does not see the SRAM rows, and a cone with less than about 1 ns of slack reaches only 76 to 236 um (design review S3, S4, S7).
-- Metal-only ECOs: the router routes each touched net whole, so Metal5 and Via4 change when a touched net had a Metal5 run, and the rehearsal changed nine masks. The stage takes the non-default rules off the untouched nets while it routes, so that the router leaves them alone, and puts them back. A used spare flop stays outside the scan chains unless the patch threads it in. `make check-spares` holds every spare unused, so it fails on a patched database. The rehearsal's flop took its register's own clock leaf, driven 128 um away, because no leaf with room lay within 100 um.
+- Metal-only ECOs: the router routes each touched net whole, so Metal5 and Via4 change when a touched net had a Metal5 run (the rehearsal changed nine masks; release 1.3's two nets had none). The stage takes the non-default rules off the untouched nets while it routes and puts their base wires back afterwards, because the router rewrites them on the default rule. A used spare flop stays outside the scan chains unless the patch threads it in. The rehearsal's flop took its register's own clock leaf, driven 128 um away, because no leaf with room lay within 100 um, and its check-final fails the gating item on that flop, which scripts/clock_gating.txt does not list.
+- Release 1.3: the signed-off testbench runs never reach the header count's wrap at 32,768, which only `make bench-wrap` (about 80 s of simulation, outside sign-off's bench) checks, so a marker fault that shows only after the wrap passes the bench. A core reset during row 15 of frame 0, which lets part of frame 0 leave, is covered by the design review's own harness (H2) and by no named bench case. Sign-off's rtl check rests the always-zero register `u_ctrn.g_shot[1].shot[15]` on random runs that never reach frame 1; equiv proves it.
 - `make signoff`'s guard cannot end a run whose wrapper and watchman both get SIGKILL, and finds only processes that carry its marker or name the checkout; the next start then refuses.
 - Utilization is 52.32% in the frozen outline, inside the project's 53 +/- 1% but below the plan.
 - The fast-corner SRAM lead on the flops' mean is 0.474 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
@@ -121,10 +139,10 @@ The test command is `make ci`.
 It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check, and ends with a pass and fail count.
 CI runs it through `.ci/run`.
 
-`make signoff` rebuilds everything from a clean checkout to GDS (synthesis to routing with the spares, then `make eco`), runs the whole `signoff run signoff/beardfish_dec.toml`, then the project's own checks and tests, and writes the hand-off views.
+`make signoff` rebuilds everything from a clean checkout: the base layers of release 1.2 to GDS from release 1.2's RTL (synthesis to routing with the spares, then `make eco`), checks that database against release 1.2's SHA-256 (`make check-base`) and stops if it differs, applies the release's metal patch (`make eco-synth eco-metal`, ECO = marker), runs the whole `signoff run signoff/beardfish_dec.toml` on the patched database, then the project's own checks and tests, and writes the hand-off views.
 It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start while processes of an earlier run still work in the checkout (start it from outside the checkout's folder, or the shell that starts it counts as one).
 For release 1.2 it took 45 min on this machine from a clean clone on eight threads for the flow to the base GDS, 29 min for the two repair rounds, and 62 min for the whole sign-off run, the project's checks and the views, beside other runs (release 1.1: 26, 18 and 43 min; release 1.0: 1 h 57 min in all).
-The flow builds the variants base and eco in build/flow, which the sign-off configuration reads; `-D flow=NAME -D final=NAME` makes it read another pair, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
+The flow builds the variants base and eco (release 1.2's database) and the patch builds marker_synth and marker in build/flow; the sign-off configuration reads marker, marker_synth and, for [frozen], eco, and `-D base=NAME -D patched=NAME -D synth=NAME` makes it read others, as `make FLOW_VARIANT=NAME`, `make eco FINAL_VARIANT=NAME` and `make eco-metal ECO_BASE=...` build them.
 
 | target | what it does |
 |---|---|
@@ -133,8 +151,10 @@ The flow builds the variants base and eco in build/flow, which the sign-off conf
 | `make views`, `check-views`, `test-views` | the hand-off views in build/views, their checks against sign-off and the database, and the checks on bad inputs |
 | `make unit-count` | cells by unit, from the flow's synthesis with the hierarchy kept |
 | `make check-final` | excluded cells, hold-buffer share, outline, clock gating, skew, SRAM clock lead and spare cells on the final database |
-| `make check-spares` | the spare cells alone: mix, ties, open outputs, reach, placement and cell list, on any database (`FINAL_ODB`, `FINAL_SDC`) |
-| `make eco-synth ECO=NAME`, `make eco-metal ECO=NAME` | a metal-only ECO: synthesis of the RTL with eco/NAME/rtl.patch, and the patch eco/NAME/patch.tcl applied to the released database (`ECO_BASE`), as variant NAME with its GDS and the list of changed masks |
+| `make check-spares` | the spare cells alone: mix, ties, open outputs, reach, placement, cell list and the patch's list of used spares (`SPARES_USED`), on any database (`FINAL_ODB`, `FINAL_SDC`) |
+| `make base-rtl`, `make check-base` | release 1.2's RTL restored from rtl/ in build/base_rtl and checked by SHA-256, and the ECO's base database checked against release 1.2's |
+| `make eco-synth ECO=NAME`, `make eco-metal ECO=NAME` | a metal-only ECO (default: marker, release 1.3): synthesis of release 1.2's RTL with eco/NAME/rtl.patch, and the patch eco/NAME/patch.tcl applied to release 1.2's database (`ECO_BASE`), as variant NAME with its GDS and the list of changed masks |
+| `make bench-wrap` | the testbench's run to the header count's wrap at 32,768 (`WRAP_RTL` reads another copy of the RTL) |
 | `make clock-power` | power at typical by clock tree part, on any stage's database (`POWER_ODB`, `POWER_SPEF`), with the last sign-off run's activity |
 | `make scan-shift-sim`, `make reset-x-sim` | scan flush through every chain, and the four-state reset simulation |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
