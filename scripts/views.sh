@@ -20,6 +20,13 @@ slack_tolerance=0.002
 view_tolerance=0.010
 jobs_at_once=3
 
+# SHA-256 with which the sign-off run read the views' source database
+# The report lists every database it read, so the one under this results folder is taken: with a
+# [frozen] table the start database is listed too.
+signed_database_hash() {
+    jq -r --arg key "$results/6_final.odb" '.inputs[$key] // empty' "$signoff_report"
+}
+
 # Corner names of the Liberty files
 full_corner() {
     case $1 in
@@ -137,7 +144,7 @@ write_report() {
     grep -q "^check_final: .* 0 failed" "$work/check_final.log" || fail "scripts/check_final.tcl failed, see $work/check_final.log"
     [ -n "$(figure hold_share_pct)" ] && [ -n "$(figure excluded_cells)" ] || fail "no hold or cell figures in $work/check_final.log"
     database_hash=$(sha256sum "$odb" | cut -d' ' -f1)
-    signed_hash=$(jq -r '.inputs | to_entries[] | select(.key | endswith("/6_final.odb")) | .value' "$signoff_report")
+    signed_hash=$(signed_database_hash)
     if [ "$database_hash" = "$signed_hash" ]; then
         status="the database that the flow built at commit ${signoff_run##*-} and run $signoff_run signed off (verdict $(jq -r .verdict "$signoff_report"), same SHA-256)"
     else
@@ -182,7 +189,7 @@ check_slack() {
     local mode corner source
     [ -f "$signoff_report" ] || fail "$signoff_report is missing"
     database_hash=$(sha256sum "$views/beardfish_dec.odb" | cut -d' ' -f1)
-    signed_hash=$(jq -r '.inputs | to_entries[] | select(.key | endswith("/6_final.odb")) | .value' "$signoff_report")
+    signed_hash=$(signed_database_hash)
     [ "$database_hash" = "$signed_hash" ] || fail "$views/beardfish_dec.odb is not the database of $signoff_report"
     for mode in func shift; do
         for entry in slow:platform fast:platform typ:platform slow:kit fast:kit; do
