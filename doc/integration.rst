@@ -26,7 +26,7 @@ Replace the netlist, SPEF, Liberty and SDC views with those of release 1.3, and 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database (flow variant eco) to build/views.
+``make views`` writes the hand-off views from the final database (flow variant marker, the patched database of release 1.3) to build/views.
 The timing views are written in one session a corner, so that no corner takes another's delays.
 
 .. list-table::
@@ -61,7 +61,7 @@ Add your own drivers when you time the chip.
 The Liberty, SDC and SPEF figures below come from the view checks of ``make views``, which time the netlist, SDC and SPEF views again in plain OpenSTA.
 The sign-off figures beside them are those of the block itself.
 
-.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-69f1012, release 1.2)
+.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-0758c79, release 1.3, the same to the picosecond as release 1.2's)
    :header-rows: 1
 
    * - mode, corner
@@ -94,10 +94,10 @@ The sign-off figures beside them are those of the block itself.
      - equal to sign-off's
 
 The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 2.9 ps at slow, 2.8 ps at typical and 2.6 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
-With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.206 ns of setup at slow and +0.036 ns of hold at fast (+0.204 and +0.035 ns in release 1.1, +0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
+With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.206 ns of setup at slow and +0.036 ns of hold at fast (the same in release 1.2, +0.204 and +0.035 ns in release 1.1, +0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
 
 handoff.txt gives the hold-buffer share and the excluded-cell result of ``make check-final`` on the final database.
-In run final-69f1012 the hold buffers were 1,103 cells and 1.04% of cell area (SRAM inputs 0), against a limit of 8%.
+In runs final-69f1012 and final-0758c79 the hold buffers were 1,103 cells and 1.04% of cell area (SRAM inputs 0), against a limit of 8%.
 No instance of an excluded cell is in the netlist, and no drive-1 buffer or inverter sits on a clock net.
 
 Outline, pins and layers
