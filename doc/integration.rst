@@ -3,7 +3,7 @@ Integration notes
 
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, on IHP SG13G2.
 It holds nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and runs on two asynchronous clocks, ``clk_core`` at 103 MHz and ``clk_link`` at 62.5 MHz.
-This page describes release 1.3 (runs/release_1.3.rst names its commit), which marks the first frame of a sequence in bit 15 of the burst header.
+This page describes release 1.3 (commit 45f9809), which marks the first frame of a sequence in bit 15 of the burst header.
 Release 1.3 is release 1.2's database (commit 564cc26, run final-69f1012, RTL dfbf4fe) with a metal-only patch of two nets, so its base layers, outline, pins, abstract and clock tree are release 1.2's.
 The patched database was signed off in run final-0758c79 and rebuilt from a clean checkout for the release (runs/release_1.3.rst), and the timing, power and hold figures on this page come from those runs unless a row names another; the figures of the base layers (placement, clock tree, spares) come from release 1.2's runs.
 Releases 1.1 (commit aec9214, run final-f8ab5f1) and 1.0 (commit e5f1b7a, run final-ca6cca3) have the same RTL, ports, outline, pins and constraints; 1.1 has no spares, and 1.0 has a different clock tree. Where a figure differs, this page names the earlier releases' beside it, most importantly the clock insertion delays below.

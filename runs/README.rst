@@ -481,6 +481,36 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers
      - 776,777
      - final_0758c79.rst
+   * - base-2a27410
+     - 2a27410, clean clone beside the project, ``make cell-list cts route finish eco check-base``
+     - release 1.2's base rebuilt from the restored RTL: every database equal to release 1.2's by SHA-256, check-base passed
+     - +0.616 (release 1.2)
+     - 0.00
+     - +0.068
+     - 0
+     - as release 1.2
+     - 776,777
+     - release_1.3.rst
+   * - final-45f9809
+     - 45f9809 (release 1.3), clean clone beside the project, ``make signoff``
+     - base rebuilt and checked, patch applied (database equal to final-0758c79's); whole sign-off run, SIGNOFF PASS (31 passed, lock compared, frozen 11 of 11, record 17 of 17); every own step passed (13 of 13)
+     - +0.616
+     - 0.00
+     - +0.068
+     - 0
+     - 0 markers in every deck
+     - 776,777
+     - release_1.3.rst
+   * - release-1.3
+     - 45f9809, database of final-45f9809
+     - ``signoff run --release``: SIGNOFF PASS (31 passed, lock compared, frozen 11 of 11, record 17 of 17), 13 min
+     - +0.616
+     - 0.00
+     - +0.068
+     - 0
+     - 0 markers
+     - 776,777
+     - release_1.3.rst
 
 runs/signoff.csv holds the figures of the release 1.3 database, written by the whole run final-0758c79 (``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``).
 Before it, the file held those of release 1.2, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record`` with the configuration of that release).

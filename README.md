@@ -6,7 +6,7 @@ It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHP
 
 ![Routed layout of the base layers, run final-69f1012](runs/final.png)
 
-The block is **signed off and released**. Release 1.3 (runs/release_1.3.rst): bit 15 of the burst header marks the first frame of a sequence, whose samples hold the filters' start-up response, and the change is made in metal alone on the base layers of release 1.2 (see Releases below).
+The block is **signed off and released**. Release 1.3 is commit 45f9809: bit 15 of the burst header marks the first frame of a sequence, whose samples hold the filters' start-up response, and the change is made in metal alone on the base layers of release 1.2 (see Releases below).
 Release 1.2 (commit 564cc26) added 34 clusters of spare cells to the base layers and a metal-only ECO procedure, release 1.1 (commit aec9214) sized the clock tree by load, and release 1.0 is commit e5f1b7a.
 The outline is frozen (core 3,007.68 x 2,003.40 um), and so are the base layers of release 1.2, built from the RTL of commit dfbf4fe; rtl/ holds revision 1.3, whose one change since then is eco/marker/rtl.patch.
 
@@ -54,7 +54,7 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 
 ### Release 1.3
 
-Release 1.3 is the commit that runs/release_1.3.rst names. It changes the function at one register pair and the layout in metal only: its base layers are those of release 1.2.
+Release 1.3 is commit 45f9809. It changes the function at one register pair and the layout in metal only: its base layers are those of release 1.2.
 
 - Change of function: bit 15 of `m_axis_tdata` on the header beat is 1 on every burst of frame 0 of a sequence (after a core reset or a change of P) and 0 on every other burst, and bits 14:0 carry the shot count modulo 32,768. Frame 0 holds every sample with start-up response (z[0] to z[5] of each channel, doc/plan.rst, Start-up response). Nothing else at the ports changes (doc/interface.rst, Header beat).
 - RTL: one line of rtl/dec_ctrn.sv (eco/marker/rtl.patch against release 1.2's RTL); the model, the testbench and the review table changed with it (doc/design_review.rst, Start-up marker).
@@ -62,7 +62,7 @@ Release 1.3 is the commit that runs/release_1.3.rst names. It changes the functi
 - Patch: eco/marker/patch.tcl moves the data pins of the two frame header registers' bit 15 from the held word's shot count bit onto its new-sequence flag. No spare cell is used (eco/marker/spares.txt is empty), and two nets are routed again.
 - Masks changed: Metal1 (two Via1 landing pads, 0.052 um2), Via1 to Via3 and Metal2 to Metal4, seven in all. Every base layer, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 are as in release 1.2 (GDS XOR, runs/final_0758c79.rst), and so are the LEF and the pins (runs/eco_marker.rst).
 - Sign-off: signoff/beardfish_dec.toml now holds the [frozen] table (start: the rebuilt release 1.2 database; base layers, ports, pins, pin order and outline kept; Via4 and every mask above it held) and reads the patched database with the synthesized netlist of rtl/.
-- Runs: the whole `signoff run signoff/beardfish_dec.toml --record` on the patched database (run final-0758c79: `SIGNOFF PASS beardfish_dec: 30 passed`, goals 12 of 12, frozen 11 of 11); the project's own checks on it; the clean-clone `make signoff` and `signoff run --release` of the release in runs/release_1.3.rst.
+- Runs: the whole `signoff run signoff/beardfish_dec.toml --record` on the patched database (run final-0758c79: `SIGNOFF PASS beardfish_dec: 30 passed`, goals 12 of 12, frozen 11 of 11); the project's own checks on it. A clean clone of 45f9809 beside the project's folder ran `make signoff` on eight threads in 1 h 57 min (run final-45f9809): the base rebuilt equal to release 1.2's by SHA-256, the patch applied, the patched database equal to final-0758c79's, `SIGNOFF PASS beardfish_dec: 31 passed` with the lock compared, frozen 11 of 11 and record 17 of 17, and own steps 13 of 13. `signoff run signoff/beardfish_dec.toml --release` then judged the same database (run release-1.3): `SIGNOFF PASS beardfish_dec: 31 passed; not applicable: rebuilt, levels, faults`, lock compared, in 13 min (runs/release_1.3.rst).
 - Closed: every sign-off check in both modes, frozen among them; the four goals (power 36.81 mW, clock 6.21 mW, setup +0.616 ns, hold +0.068 ns); the bars of release 1.2 (hold buffers 1.04% and none at SRAM inputs, no excluded cell, eight chains of 747 or 748, the frozen outline, SRAM lead 1.293 ns at slow, spread 0.429 ns).
 - Open: as listed under Open below.
 
@@ -141,7 +141,7 @@ CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout: the base layers of release 1.2 to GDS from release 1.2's RTL (synthesis to routing with the spares, then `make eco`), checks that database against release 1.2's SHA-256 (`make check-base`) and stops if it differs, applies the release's metal patch (`make eco-synth eco-metal`, ECO = marker), runs the whole `signoff run signoff/beardfish_dec.toml` on the patched database, then the project's own checks and tests, and writes the hand-off views.
 It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start while processes of an earlier run still work in the checkout (start it from outside the checkout's folder, or the shell that starts it counts as one).
-For release 1.2 it took 45 min on this machine from a clean clone on eight threads for the flow to the base GDS, 29 min for the two repair rounds, and 62 min for the whole sign-off run, the project's checks and the views, beside other runs (release 1.1: 26, 18 and 43 min; release 1.0: 1 h 57 min in all).
+For release 1.3 it took 1 h 57 min on this machine from a clean clone on eight threads: 28 min for release 1.2's base to the routed GDS, 23 min for the two repair rounds and the base check, 8 min for the patch, 45 min for the whole sign-off run and 13 min for the project's checks, the wrap run and the views (release 1.2: 2 h 15 min beside other runs).
 The flow builds the variants base and eco (release 1.2's database) and the patch builds marker_synth and marker in build/flow; the sign-off configuration reads marker, marker_synth and, for [frozen], eco, and `-D base=NAME -D patched=NAME -D synth=NAME` makes it read others, as `make FLOW_VARIANT=NAME`, `make eco FINAL_VARIANT=NAME` and `make eco-metal ECO_BASE=...` build them.
 
 | target | what it does |
