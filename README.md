@@ -64,6 +64,7 @@ Release 1.3 is commit 45f9809. It changes the function at one register pair and 
 - Sign-off: signoff/beardfish_dec.toml now holds the [frozen] table (start: the rebuilt release 1.2 database; base layers, ports, pins, pin order and outline kept; Via4 and every mask above it held) and reads the patched database with the synthesized netlist of rtl/.
 - Runs: the whole `signoff run signoff/beardfish_dec.toml --record` on the patched database (run final-0758c79: `SIGNOFF PASS beardfish_dec: 30 passed`, goals 12 of 12, frozen 11 of 11); the project's own checks on it. A clean clone of 45f9809 beside the project's folder ran `make signoff` on eight threads in 1 h 57 min (run final-45f9809): the base rebuilt equal to release 1.2's by SHA-256, the patch applied, the patched database equal to final-0758c79's, `SIGNOFF PASS beardfish_dec: 31 passed` with the lock compared, frozen 11 of 11 and record 17 of 17, and own steps 13 of 13. `signoff run signoff/beardfish_dec.toml --release` then judged the same database (run release-1.3): `SIGNOFF PASS beardfish_dec: 31 passed; not applicable: rebuilt, levels, faults`, lock compared, in 13 min (runs/release_1.3.rst).
 - Closed: every sign-off check in both modes, frozen among them; the four goals (power 36.81 mW, clock 6.21 mW, setup +0.616 ns, hold +0.068 ns); the bars of release 1.2 (hold buffers 1.04% and none at SRAM inputs, no excluded cell, eight chains of 747 or 748, the frozen outline, SRAM lead 1.293 ns at slow, spread 0.429 ns).
+- Rehearsal: eco/rehearsal, written against release 1.2's RTL, is kept and still builds on the restored base (runs/eco_rehearsal.rst); release 1.2 stays buildable from commit 564cc26.
 - Open: as listed under Open below.
 
 ### Release 1.2
