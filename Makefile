@@ -18,13 +18,12 @@ STDCELL_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 FLOW_VARIANT ?= base
 FLOW_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(FLOW_VARIANT)
 
-# The flow builds the base layers from the RTL of release 1.2 (BASE_RTL, see base-rtl below).
-# FLOW_RTL replaces that file list, for a trial run on other sources.
+# FLOW_RTL replaces design.json's file list, for a trial run on other sources.
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
-	VERILOG_FILES="$(if $(FLOW_RTL),$(abspath $(wildcard $(FLOW_RTL))),$(addprefix $(CURDIR)/$(BASE_RTL)/,$(RTL_FILES)))"
+	$(if $(FLOW_RTL),VERILOG_FILES="$(abspath $(wildcard $(FLOW_RTL)))")
 
 # Stage results and the project files that feed them.
 # A stage is redone when the content of its inputs changes, not their dates (scripts/flow_stamps.sh).
@@ -33,7 +32,7 @@ empty :=
 space := $(empty) $(empty)
 RTL_FILES := $(shell jq -r '.files[]' design.json)
 FLOW_INPUTS = \
-	1_1_yosys_canonicalize.rtlil:design.json,$(subst $(space),$(comma),$(addprefix $(BASE_RTL)/,$(RTL_FILES))),constraints/beardfish_dec.sdc,flow/synth.mk,$(CELL_LIST)/dont_use.txt \
+	1_1_yosys_canonicalize.rtlil:design.json,$(subst $(space),$(comma),$(RTL_FILES)),constraints/beardfish_dec.sdc,flow/synth.mk,$(CELL_LIST)/dont_use.txt \
 	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/floorplan.tcl \
 	3_3_place_gp.odb:flow/scan_stitch.tcl \
@@ -47,28 +46,8 @@ cell-list: $(CELL_LIST)/dont_use.txt
 $(CELL_LIST)/dont_use.txt: scripts/cell_list.tcl $(wildcard $(STDCELL_VIEWS)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(STDCELL_VIEWS)/cdl/sg13g2_stdcell.cdl)
 	tclsh scripts/cell_list.tcl -out $(CELL_LIST)
 
-# Base layers: the RTL of release 1.2 (dfbf4fe)
-# rtl/ holds the function of the latest release. Its changes since release 1.2 are undone in a copy, in
-# reverse order, and the copy must match the SHA-256 list of release 1.2's RTL, or the flow stops. The
-# copy gets a fixed old date, because make would otherwise take the synthesized netlist as out of date.
-BASE_RTL := build/base_rtl
-BASE_PATCHES := eco/marker/rtl.patch
-.PHONY: base-rtl
-base-rtl:
-	rm -rf $(BASE_RTL).new
-	mkdir -p $(BASE_RTL).new
-	cp -r rtl $(BASE_RTL).new/rtl
-	cd $(BASE_RTL).new && for patch in $(BASE_PATCHES); do \
-		patch -R -s -p1 --no-backup-if-mismatch < $(CURDIR)/$$patch || exit 1; \
-	done
-	cd $(BASE_RTL).new && sha256sum --strict --quiet -c $(CURDIR)/eco/release_1.2/rtl.sha256
-	touch -d @946684800 $(BASE_RTL).new/rtl/*
-	rm -rf $(BASE_RTL)
-	mv $(BASE_RTL).new $(BASE_RTL)
-	@echo "base-rtl: $(BASE_RTL)/rtl holds the RTL of release 1.2"
-
 .PHONY: flow-inputs
-flow-inputs: $(CELL_LIST)/dont_use.txt base-rtl
+flow-inputs: $(CELL_LIST)/dont_use.txt
 	@sh scripts/flow_stamps.sh check $(FLOW_RESULTS) $(FLOW_INPUTS)
 
 .PHONY: synth floorplan finish
@@ -131,71 +110,11 @@ eco:
 	cp $(FINAL_RESULTS)/6_1_fill.sdc $(FINAL_RESULTS)/6_final.sdc
 	cp $(FINAL_RESULTS)/6_1_merged.gds $(FINAL_RESULTS)/6_final.gds
 
-# Metal-only ECO on release 1.2's database (flow/eco_metal.tcl). eco/ECO/rtl.patch changes a copy of
-# release 1.2's RTL, which eco-synth synthesizes alone as variant ECO_synth, for sign-off to prove the
-# patched netlist against. For the release (ECO = marker) the copy equals rtl/. eco-metal applies
-# eco/ECO/patch.tcl, the new cones mapped onto named spare cells and existing nets, to the released
-# database, checks the spares used against eco/ECO/spares.txt, routes the touched nets again with the
-# base layers held, and writes variant ECO with its GDS.
-RELEASE_ECO := marker
-ECO ?= $(RELEASE_ECO)
-ECO_BUILD = build/eco/$(ECO)
-ECO_RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(ECO)
-ECO_BASE ?= $(FINAL_RESULTS)/6_final
-.PHONY: eco-rtl eco-synth eco-metal check-base
-eco-rtl: base-rtl
-	rm -rf $(ECO_BUILD)/rtl
-	mkdir -p $(ECO_BUILD)
-	cp -r $(BASE_RTL)/rtl $(ECO_BUILD)/rtl
-	cd $(ECO_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/$(ECO)/rtl.patch
-	@if diff -r -q $(ECO_BUILD)/rtl rtl > /dev/null; then \
-		echo "eco-rtl: $(ECO_BUILD)/rtl equals rtl/"; \
-	elif [ "$(ECO)" = "$(RELEASE_ECO)" ]; then \
-		echo "eco-rtl: FAIL $(ECO_BUILD)/rtl differs from rtl/, but the release's patch must give rtl/"; \
-		exit 1; \
-	else \
-		echo "eco-rtl: $(ECO_BUILD)/rtl differs from rtl/"; \
-	fi
-
-# The ECO's base must be release 1.2's database to the bit, or no patch is applied
-check-base:
-	@expected=$$(awk '!/^#/ { print $$1 }' eco/release_1.2/database.sha256); \
-	actual=$$(sha256sum $(ECO_BASE).odb | cut -d' ' -f1); \
-	if [ -n "$$expected" ] && [ "$$actual" = "$$expected" ]; then \
-		echo "check-base: $(ECO_BASE).odb is release 1.2's database ($$expected)"; \
-	else \
-		echo "check-base: FAIL $(ECO_BASE).odb has SHA-256 '$$actual', release 1.2's is '$$expected'"; \
-		exit 1; \
-	fi
-
-eco-synth: eco-rtl $(CELL_LIST)/dont_use.txt
-	rm -rf $(FLOW_BUILD)/results/ihp-sg13g2/beardfish_dec/$(ECO)_synth $(FLOW_BUILD)/logs/ihp-sg13g2/beardfish_dec/$(ECO)_synth
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
-		FLOW_VARIANT=$(ECO)_synth VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO_BUILD)/,$(RTL_FILES))" synth
-
-eco-metal: check-base
-	rm -rf $(ECO_RESULTS)
-	mkdir -p $(ECO_RESULTS)
-	ECO_BASE_PATH=$(abspath $(ECO_BASE)) ECO_PATCH=$(CURDIR)/eco/$(ECO)/patch.tcl ECO_SPARES=$(CURDIR)/eco/$(ECO)/spares.txt \
-		ECO_OUTPUT=$(CURDIR)/$(ECO_RESULTS)/6_1_fill \
-		ECO_SCRIPTS_DIR=$(CURDIR)/flow \
-		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
-		FLOW_VARIANT=$(ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl RUN_LOG_NAME_STEM=6_0_eco_metal
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	POST_FINAL_REPORT_TCL=$(CURDIR)/flow/final_report.tcl ECO_SCRIPTS_DIR=$(CURDIR)/flow \
-		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
-		FLOW_VARIANT=$(ECO) do-6_report
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_BUILD) \
-		FLOW_VARIANT=$(ECO) do-klayout_tech do-klayout do-gds-merged
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	cp $(ECO_RESULTS)/6_1_merged.gds $(ECO_RESULTS)/6_final.gds
-	python3 scripts/eco_masks.py $(ECO_BASE).def $(ECO_RESULTS)/6_final.def
-
 # Hand-off views of the final database: routed database, GDS, netlist, abstract LEF, SPEF, SDC and Liberty
 # at each corner (one openroad session each, at most three at once), and the hand-off report
 VIEWS := build/views
 VIEWS_WORK := build/views_work
-RELEASE_RESULTS = $(ECO_RESULTS)
+RELEASE_RESULTS = $(FINAL_RESULTS)
 .PHONY: views
 views:
 	bash scripts/views.sh write $(RELEASE_RESULTS) $(VIEWS) $(VIEWS_WORK)
@@ -253,11 +172,11 @@ test-netlist-sim:
 	sh tests/test_netlist_sim.sh $(NETSIM_NETLIST) build/netsim/test
 
 # Final database: excluded cells, hold-buffer share, outline, clock gating, skew, SRAM clock lead and
-# spare cells. Every spare that the patch's list (eco/ECO/spares.txt) names must be used, and every other
+# spare cells. Every spare that the list of used spares (SPARES_USED) names must be used, and every other
 # spare unused. check-spares runs the spare-cell items alone, also on a placed database, whose
 # constraints are then given as FINAL_SDC (3_place.sdc), with an empty list.
 FINAL_ODB ?= $(RELEASE_RESULTS)/6_final.odb
-SPARES_USED ?= eco/$(ECO)/spares.txt
+SPARES_USED ?= flow/spares_used.txt
 .PHONY: check-final check-spares test-final-checks
 check-final:
 	PROJECT_DIR=$(CURDIR) FINAL_ODB=$(FINAL_ODB) FINAL_SPARES_USED=$(SPARES_USED) openroad -exit -no_init -threads 4 scripts/check_final.tcl
@@ -359,9 +278,8 @@ check-power-sources:
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG)
 
-# Everything from a clean checkout: the base layers of release 1.2 to GDS, checked bit for bit against
-# release 1.2's database, the metal-only patch of the release (ECO), then the whole sign-off run and the
-# project's own checks on the patched database.
+# Everything from a clean checkout: synthesis to the repaired database and its GDS, then the whole sign-off
+# run and the project's own checks on it.
 # The steps run under scripts/run_contained.py. It refuses to start while processes of an earlier run still
 # work in this checkout, and a stop (SIGINT, SIGTERM, SIGHUP) ends every process that the steps started.
 .PHONY: signoff signoff-steps
@@ -374,8 +292,6 @@ signoff-steps:
 	$(MAKE) --no-print-directory route
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory check-base
-	$(MAKE) --no-print-directory eco-synth eco-metal
 	@passed=0; failed=0; \
 	for step in check-power-sources signoff-run check-final scan-shift-sim reset-x-sim check-floorplan \
 		test-cell-list test-final-checks test-netlist-sim bench-wrap views check-views test-views; do \

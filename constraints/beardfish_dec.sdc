@@ -97,8 +97,9 @@ if {$mode eq "flow"} {
 }
 
 # Resets
-# rst_core_n and rst_link_n are asserted asynchronously and released through two-flop synchronizers
-# (bypassed in test_mode). Each is referred to its own clock, and one period of the faster clock
+# rst_core_n, and the core copy of rst_link_n, are asserted and released through two-flop synchronizers
+# in clk_core; rst_link_n is asserted directly in the link domain and released through its synchronizer
+# (all bypassed in test_mode). Each port is referred to its own clock, and one period of the faster clock
 # bounds the spread of the assertion.
 set_input_delay {*}$core_edge 0.0 [get_ports rst_core_n]
 set_input_delay {*}$link_edge 0.0 [get_ports rst_link_n]

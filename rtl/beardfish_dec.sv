@@ -43,7 +43,9 @@ module beardfish_dec #(
     .rst_n       (core_rst_n)
   );
 
-  dec_rst_sync #(.SYNC_ASSERT(1'b0)) u_rst_sync_fifo (
+  // Assert the core copy of the link reset through its flops as well, because the FIFO registers that
+  // it clears feed core registers that only the core reset clears.
+  dec_rst_sync #(.SYNC_ASSERT(1'b1)) u_rst_sync_fifo (
     .clk         (clk_core),
     .rst_pin_n   (rst_link_n),
     .test_mode   (test_mode),

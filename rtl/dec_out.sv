@@ -1,7 +1,7 @@
 // Burst framing into the output FIFO
 
-// Both resets are also sampled as data: rst_core_n is asserted and released in
-// clk_core, and rst_fifo_n only through u_sync_link_reset.
+// Both resets are also sampled as data. Each is asserted and released in clk_core,
+// and rst_fifo_n is read only through u_sync_link_reset.
 /* verilator lint_off SYNCASYNCNET */
 module dec_out (
   input  logic         clk_core,
@@ -88,9 +88,9 @@ module dec_out (
   end
 
   // Flag words lost to the link reset
-  // The FIFO pointers clear as soon as the copy is asserted, but its synchronized
-  // level arrives up to three cycles later, so a short history of the fill is kept.
-  // The youngest entry is left out because it may sample the clearing pointers.
+  // The fill is judged from the oldest history entry, taken in the cycle before the copy's first stage
+  // took the reset. Later entries may see the link side's cleared read pointer before the copy clears the
+  // write side. Words written after that entry belong to a burst that the drop below discards.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       holding_history <= '0;
@@ -99,7 +99,7 @@ module dec_out (
     end else begin
       holding_history <= {holding_history[2:0], holding | (word_index != 5'd0)};
       fifo_live_last <= fifo_live;
-      loss_set <= fifo_live_last & ~fifo_live & (|holding_history[3:1]);
+      loss_set <= (fifo_live_last & ~fifo_live & holding_history[3]) | drop;
     end
   end
 

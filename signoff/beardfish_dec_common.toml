@@ -98,7 +98,7 @@ reason = "FIFO words and burst entries are written on clk_core and read on clk_l
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n"]
-reason = "each reset reaches its registers only through a two-flop synchronizer in their own clock: the core reset is asserted and released through it, the link reset is asserted directly and released through it"
+reason = "each reset reaches its registers only through a two-flop synchronizer in their own clock: the core reset and the core copy of the link reset are asserted and released through theirs, so no core register is cleared out of step with clk_core; the link reset is asserted directly on the link side, where the only registers it does not clear (the beat data and channel) are loaded on the edge that raises m_axis_tvalid, and released through its synchronizer"
 
 [[crossing]]
 scheme = "other"
