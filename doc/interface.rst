@@ -251,7 +251,7 @@ Status
      - a malformed configuration packet
    * - 3
      - output loss
-     - a link reset while the FIFO held any word, as seen from the core side
+     - a link reset that costs a burst: the FIFO held a word of a burst not yet completely sent, as seen from the core side, when the reset reached the core side, or a burst whose write had begun is dropped
 
 ``stat_shot_done`` pulses once per shot, in the cycle after the shot's last CIC state write, and on comb shots also its last history write, has landed.
 From the handshake of a shot's last sample to the pulse takes at most 12 cycles, whatever follows on the stream.
@@ -330,7 +330,7 @@ Both resets are active low and must be held for their minimum length with both c
      - the core domain restarts with reset configuration; ``s_axis_tready`` is low from two clk_core edges after the pin falls until three edges after it rises; the link side finishes the burst on the bus normally, then discards the bursts that it has not started; the shot count restarts at 0
    * - rst_link_n
      - 4 clk_link cycles
-     - ``m_axis_tvalid`` falls at once and stays low until two clk_link edges after the pin rises; every burst not yet completely sent is lost, and the core side sets flag 3 if any word was waiting; the core resumes with the next whole burst
+     - ``m_axis_tvalid`` falls at once and stays low until two clk_link edges after the pin rises; every burst not yet completely sent is lost, and so is every burst of which a word was written before the core side stopped writing; if any burst is lost, flag 3 is set on the sixth clk_core edge after the pin falls, or the seventh when the core side's synchronizer takes the fall one edge late; the core resumes with the next whole burst, written from its first word
    * - both
      - the longer of the two
      - the block starts empty; no burst appears before row 15 of frame 0 has been written for its channel

@@ -635,11 +635,14 @@ Each is synchronized in its own domain by ``dec_rst_sync``, and ``test_mode`` by
      - synchronous, after two clk_link edges
    * - rst_link_n (core copy)
      - clk_core
-     - asynchronous
+     - synchronous, after two clk_core edges
      - synchronous, after two clk_core edges
 
-The core reset is asserted through its synchronizer as well as released, so its assertion is timed against clk_core like any other path.
-An asynchronous assertion could clear the FIFO's write address and write enable registers at slightly different times and overwrite a FIFO word that must survive the reset.
+The core reset and the core copy of the link reset are asserted through their synchronizers as well as released, so their assertion is timed against clk_core like any other path.
+An asynchronous assertion of the core reset could clear the FIFO's write address and write enable registers at slightly different times and overwrite a FIFO word that must survive the reset.
+The core copy clears the FIFO's core-side pointers and tokens, which feed the write enable, the burst handshake and the write index through logic alone, and those registers are cleared only by the core reset.
+Asserted at an arbitrary phase of clk_core, the copy could reach some of them before an edge and others after it, and the core side would then write the next burst from the middle.
+The link reset is asserted directly on the link side, where every register that it does not clear (the beat data and the channel) is loaded again on the edge that raises ``m_axis_tvalid``.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -663,11 +666,27 @@ Link reset alone
 ~~~~~~~~~~~~~~~~
 
 The link side restarts with ``m_axis_tvalid`` low.
-The core copy of the reset clears the core side's burst count and pointers, so both sides restart at zero.
-Published bursts not yet sent are lost, and so is the burst being written, whose remaining words are read from the corner-turn and dropped.
-The core side sets the output-loss flag when the copy is asserted while the FIFO held any word, and resumes writing at the next burst boundary.
-The core side sees the copy through a two-flop synchronizer, so up to three cycles pass before it stops writing.
-A burst of which any word has been written by then is dropped, and a burst not yet begun is written whole once the copy is released.
+The core side follows the pin through its own synchronizer, whose first stage takes the fall on the first clk_core edge after it, or on the second when the fall comes too close to the first.
+The copy is asserted on the next edge and clears the core side's burst count, pointers and tokens, so both sides restart at zero.
+The write side reads the copy through a second two-flop synchronizer, so it writes for the last time on the second edge after the copy is asserted, and again from the third edge after the copy is released.
+
+Every burst not yet completely sent is lost: the published bursts that the link side has not sent, and every burst of which a word has been written before the writes stop, whose remaining words are read from the corner-turn and dropped.
+A burst not yet begun when the writes stop is written whole from its first word once the copy is released.
+Because each stage follows the pin on clk_core edges, a release between two link resets that spans a single clk_core edge lets the write side run for one cycle, and a burst begun in that cycle is lost to the second reset and flagged like any other.
+
+.. list-table:: Output-loss flag
+   :header-rows: 1
+
+   * - condition
+     - sampled
+   * - the FIFO held a word of a burst not yet completely sent, as seen from the core side
+     - in the cycle before the synchronizer's first stage takes the fall
+   * - a burst whose write had begun is dropped
+     - in the first cycle without writes
+
+Either condition sets ``stat_error[3]`` on the fifth clk_core edge after the edge on which the first stage takes the fall, which is the sixth edge after the pin falls, or the seventh when the first stage takes the fall one edge late.
+The core side sees the link side's read pointer two or three cycles late, so a burst whose last beat left that short a time before the reset also sets the flag.
+A reset of an idle link, with no word waiting and no burst begun, leaves the flag as it is.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -683,7 +702,7 @@ Minimum lengths
      - two synchronizer stages, then one full cycle of reset at every core register
    * - rst_link_n
      - 4 clk_link cycles (64 ns)
-     - link synchronizer and registers, and the core copy (6 clk_core cycles)
+     - the link synchronizer and registers, and on the core side the copy's two synchronizer stages, then one full cycle of reset at every register that the copy clears (64 ns is 6.6 clk_core cycles)
 
 No port accepts a transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` stay low until their domain's synchronized reset has ended.
 The core registers leave reset on the second clk_core edge after the pin rises, and ``s_axis_tready`` rises on the third, so that a word can be taken on the fourth.
