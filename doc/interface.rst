@@ -155,7 +155,7 @@ A shot of the configured length P ends with position P-1.
    * - shot start after exactly P positions
      - normal
    * - shot start after fewer than P positions
-     - the old shot is completed with zero samples, one per cycle, while ``s_axis_tready`` is low, then the start sample is accepted; flag 0 is set
+     - the old shot is completed with zero samples while ``s_axis_tready`` is low, one per cycle unless the comb hold of Backpressure stops one, then the start sample is accepted; flag 0 is set
    * - sample after position P-1 without a shot start
      - dropped; flag 1 is set
 
@@ -190,7 +190,7 @@ The words that follow are the group's payload.
    * - shot
      - 3
      - 3
-     - P, the FIR shift in bits 4:0, the CIC shift in bits 3:0 (upper bits ignored)
+     - P, the FIR shift in bits 4:0, the CIC shift in bits 3:0
      - at the next shot start
    * - status clear
      - 4
@@ -198,6 +198,7 @@ The words that follow are the group's payload.
      - mask of the ``stat_error`` bits to clear, bits 3:0
      - immediately
 
+P is the whole word, and the bits above each shift and above the status-clear mask are ignored.
 A packet is well formed when its group code is known, its ``s_axis_tlast`` comes on exactly its last word, and for the shot group P lies between 256 and 4,096 and is a multiple of 4.
 Each word goes to a staging register.
 A well-formed packet's group moves to its shadow registers in the cycle after its last word.
@@ -233,6 +234,10 @@ Status
 ------
 
 ``stat_error`` bits are sticky until a status-clear packet clears them or the core reset.
+A flag is set, and a status clear takes effect, one clk_core cycle after the handshake of the word that causes it, or later while that word waits behind a held sample.
+The word that sets flag 0 is the start sample that ends a short shot, and for flag 1 it is the dropped sample.
+Flag 2 is set by the word that shows the packet malformed: the header of an unknown group, an early ``s_axis_tlast``, the expected last word without ``s_axis_tlast``, or the shot group's last word with P out of range, never a later closing ``s_axis_tlast``.
+Flag 3 is set as the Resets section gives it.
 
 .. list-table:: Error flags
    :header-rows: 1
@@ -255,6 +260,7 @@ Status
 
 ``stat_shot_done`` pulses once per shot, in the cycle after the shot's last CIC state write, and on comb shots also its last history write, has landed.
 From the handshake of a shot's last sample to the pulse takes at most 12 cycles, whatever follows on the stream.
+A short shot ends with a zero sample and no handshake, so for it the 12 cycles count from its last zero sample.
 
 Output stream
 -------------
@@ -304,7 +310,8 @@ A sequence starts with the first shot after a core reset and with every shot sta
 The filters restart there, so the first samples of every channel hold their start-up response (z[0] to z[5], derived in the Beardfish-DEC specification, section Start-up response).
 They all lie in frame 0, so you can set aside a burst whose first-frame bit is 1, or its first six samples, without tracking resets or changes of P.
 A change of P before frame 0 is complete stops that frame, so none of its bursts is sent, and the next sequence's frame 0 carries the bit.
-A burst leaves as soon as row 15 of its channel is written, so a core reset during row 15 of frame 0 ends a sequence whose first bursts have already left, with the bit set, and the bursts of the other channels never follow.
+A burst leaves as soon as row 15 of its channel is written, and its header beat follows within 25 clk_core and 3 clk_link cycles when the FIFO is empty and ``m_axis_tready`` is high.
+A core reset during row 15 of frame 0 therefore ends a sequence whose first bursts have already left, with the bit set, and the bursts of the other channels never follow.
 Releases up to 1.2 carried the shot count modulo 65,536 in all 16 bits.
 
 Backpressure
@@ -327,7 +334,7 @@ Both resets are active low and must be held for their minimum length with both c
      - effect
    * - rst_core_n
      - 4 clk_core cycles
-     - the core domain restarts with reset configuration; ``s_axis_tready`` is low from two clk_core edges after the pin falls until three edges after it rises; the link side finishes the burst on the bus normally, then discards the bursts that it has not started; the shot count restarts at 0
+     - the core domain restarts with reset configuration; ``s_axis_tready`` is low from two clk_core edges after the pin falls until three edges after it rises, and words accepted after the pin falls are lost with the core state; the link side finishes the burst on the bus normally (a burst that the link side starts up to three clk_core and three clk_link cycles after the pin falls is also sent whole), then discards the bursts that it has not started; the shot count restarts at 0
    * - rst_link_n
      - 4 clk_link cycles
      - ``m_axis_tvalid`` falls at once and stays low until two clk_link edges after the pin rises; every burst not yet completely sent is lost, and so is every burst of which a word was written before the core side stopped writing; if any burst is lost, flag 3 is set on the sixth clk_core edge after the pin falls, or the seventh when the core side's synchronizer takes the fall one edge late; the core resumes with the next whole burst, written from its first word

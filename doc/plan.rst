@@ -242,7 +242,7 @@ The LSB that the pruning drops from I2 on its way into I3 depends on the whole s
 Lane schedule
 -------------
 
-The multiply-accumulate array has N_LANES lanes (9 to 12, 10 by default).
+The multiply-accumulate array has N_LANES lanes (9 to 12, 9 by default, and the block is built with 9).
 Each lane is a signed 16 x 16 multiplier in two pipeline stages and a 40-bit accumulator.
 Lanes 0 to 7 run the spatial FIR, and lanes 8 to N_LANES-1 run the compensator.
 

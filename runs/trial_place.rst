@@ -8,7 +8,7 @@ The flow settings had small uncommitted edits of the scan stitching and of the s
 Cell count
 ----------
 
-Synthesis maps with ABC's delay script (ABC_AREA = 1), which gives faster logic on this kit and more cells than an area mapping.
+Synthesis maps with ABC's area script: ABC_AREA = 1 selects the flow's abc_area.script, and the synthesis log prints "Using ABC area script.".
 
 .. list-table::
    :header-rows: 1
