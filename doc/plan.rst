@@ -440,7 +440,9 @@ The core side writes a burst word by word at its own word pointer, and publishes
 This count crosses to the link side in Gray code through a two-flop synchronizer, and it steps by one per burst, so only one bit changes at a time.
 The link side compares it with its own count of bursts taken, and so only ever sees whole bursts.
 The channel of each burst sits in a four-entry table beside the FIFO, written with the burst's first word and read by the link side under the same count.
-The link side returns its word read pointer (6 bits, Gray code, one step per word) through a two-flop synchronizer, and the core side writes a word only while fewer than 32 words are in use.
+The link side returns a count of the words that it has finished with (6 bits, Gray code, one step per word) through a two-flop synchronizer, and the core side writes a word only while fewer than 32 words are in use.
+A word is finished when its beat is transferred or when it is discarded, not when it is loaded into the output register, so a beat that waits for ``m_axis_tready`` still counts as held on the core side.
+A discard starts only while the output register is empty, so that the count never steps twice in one cycle.
 
 Readout needs about 5% of the link's beats on average, so the FIFO is sized for the hand-over of whole bursts rather than for rate.
 
@@ -928,25 +930,24 @@ Left outside, its faults are not tested, which the ECO's record must state.
 Metal-only ECOs
 ~~~~~~~~~~~~~~~
 
-No tool computes a functional patch, so a fix is written as a patch file (eco/NAME/patch.tcl) beside the RTL change (eco/NAME/rtl.patch, applied to a copy of release 1.2's RTL) and the list of spares that it uses (eco/NAME/spares.txt).
+Release 1.3 was made this way on release 1.2's base layers, and its procedure runs at commit 45f9809 (``make base-rtl``, ``make check-base``, ``make eco-synth ECO=NAME`` and ``make eco-metal ECO=NAME``, with flow/eco_metal.tcl, scripts/eco_masks.py and the patches in eco/).
+Release 1.4 is a new layout, so those targets are not part of its build, and a metal fix of release 1.4 needs them brought to its database first.
+The scripts and patches stay in the tree as they ran.
+
+No tool computes a functional patch, so a fix is written as a patch file (eco/NAME/patch.tcl) beside the RTL change (eco/NAME/rtl.patch) and the list of spares that it uses (eco/NAME/spares.txt).
 The patch maps the new RTL's changed cones onto named spares, ties and existing nets and names the wires to cut: it makes new nets, moves spare pins from their ties onto them, and moves design pins between nets.
-``make eco-synth ECO=NAME`` synthesizes the changed RTL alone, and ``make eco-metal ECO=NAME`` applies the patch to the released database with flow/eco_metal.tcl.
-The stage refuses any patch that adds, removes, resizes or moves a cell, stops if the spares used differ from the list, frees those spares from dont_touch, routes only the nets whose pins changed (global routing in incremental mode on Metal2 to Metal4, then detailed routing), runs fill, which finds nothing to fill, and writes variant NAME with its GDS.
+The stage refuses any patch that adds, removes, resizes or moves a cell, stops if the spares used differ from the list, frees those spares from dont_touch, routes only the nets whose pins changed (global routing in incremental mode on Metal2 to Metal4, then detailed routing), runs fill, which finds nothing to fill, and writes the patched database with its GDS.
 A diode would change the base layers, so antenna violations are repaired by jumpers to a higher layer only, and the stage stops if any remain.
 At 200 um of Metal2 or Metal3 into a flop's data pin (0.226 um2 of gate), a route is near the ratio of 200, so long routes into gates need the jumpers.
 The stage then extracts the patched database and stops on any setup or hold miss at either corner.
 
 A metal-only change keeps every mask up to and including the contacts (Activ, GatPoly, the implants, Cont and the rest of the front end), and TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the block's supply pins and the chip's straps.
 It may change nine masks: Metal1 (only where a Via1 lands on a cell pin), Via1 to Via4 and Metal2 to Metal5.
-The patch routes its nets on Metal2 to Metal4, but the router routes each touched net whole, so a touched net that had a Metal5 run in the base loses it, and Metal5 and Via4 change with it (the rehearsal's clock leaf and shot-end net did).
-A patch whose touched nets have no Metal5 run keeps those two masks too, and ``make eco-metal`` ends by listing the layers that changed (scripts/eco_masks.py, which also fails if a component or a special net changed).
+The router routes each touched net whole, so a touched net that had a Metal5 run in the base loses it, and Metal5 and Via4 change with it.
 Read back from the routed database, the clock nets' wider-spacing rule shows the detailed router about a hundred spacing markers, and a patch of no change then rerouted 30 clock nets and their neighbours across the core, Metal5 included.
-The stage therefore takes the non-default rules off every net that the patch does not touch while it routes and puts them back afterwards, and a patch of no change then moves no wire.
-The router still writes those nets' wires back with every segment on the default rule (TAPER in DEF), which sign-off's [frozen] layer check counts as new wires, so the stage keeps a copy of each such wire before routing and puts it back in place of the router's.
-Sign-off holds every net to the LEF's spacing in any case.
-The sign-off configuration of an ECO (signoff/beardfish_dec.toml for release 1.3, signoff/beardfish_dec_eco_rehearsal.toml for the rehearsal) holds the result to that with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change (TopVia1 and above, and for release 1.3 also Metal5 and Via4).
+The stage therefore takes the non-default rules off every net that the patch does not touch while it routes and puts them back afterwards, and it puts back the base wire of each such net, because the router writes them back on the default rule (TAPER in DEF).
+The sign-off configuration of such an ECO holds the result with a [frozen] table: it starts from the released database and keeps its base layers, ports, pin shapes, pin order and outline, and its layers list names the masks that must not change.
 Its synthesized netlist is the changed RTL's, so that equivalence proves the patched netlist against the new function.
-Sign-off's equivalence matches the spare flop to the new RTL register by function, so the spare keeps its name.
 
 RTL freeze
 ----------
@@ -966,6 +967,9 @@ A later RTL change needs a reason from a report, a review or a failing test, and
      - bit 15 of the frame header registers in ``dec_ctrn`` takes the new-sequence flag in place of bit 15 of the shot count (eco/marker/rtl.patch)
      - change request for a start-up marker: the host learned of a change of P only at a frame end and of a core reset only from the shot count, so it could not set the start-up samples aside as they arrived
      - those of release 1.2, patched in metal
+   * - 1.4
+     - ``u_rst_sync_fifo`` asserts the core copy of ``rst_link_n`` on clk_core edges; ``loss_set`` in ``dec_out`` takes the fill from the cycle before the copy's first stage took the reset, and is also set when a begun burst is dropped
+     - the copy's asynchronous clear reached ``u_out.word_index`` and ``u_ctrn.burst_valid`` through logic, untimed, so a link reset on a stalled output could leave the write index at 16 and send 16 stale words; a link reset just before a burst's first write cost the burst without flag 3 (see Resets)
+     - new, from rtl/ (the outline, floorplan and flow of release 1.2)
 
-The flow builds the base layers from the RTL of release 1.2, which ``make base-rtl`` restores in build/base_rtl by undoing each later revision's patch from rtl/ and checks against the SHA-256 list of commit dfbf4fe (eco/release_1.2/rtl.sha256).
-``make signoff`` then checks that the rebuilt database equals release 1.2's by SHA-256 (eco/release_1.2/database.sha256) and stops if it does not, before any patch is applied.
+The flow builds from rtl/.

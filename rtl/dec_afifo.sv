@@ -141,6 +141,7 @@ module dec_afifo (
   logic [5:0]  publish_gray_link;
   logic        restart_token_link;
   logic [5:0]  read_pointer;
+  logic [5:0]  done_pointer;
   logic [5:0]  read_count;
   logic [4:0]  beat;
   logic        discarding;
@@ -153,6 +154,8 @@ module dec_afifo (
   logic        start_discard;
   logic        send;
   logic        take;
+  logic        transfer;
+  logic        discard;
   logic        beat_clk;
   logic        dest_clk;
 
@@ -177,21 +180,21 @@ module dec_afifo (
   assign restart = restart_token_link != ack_token;
   assign output_free = ~m_axis_tvalid | m_axis_tready;
   assign start_send = at_boundary & bursts_waiting & ~restart & output_free;
-  assign start_discard = at_boundary & bursts_waiting & restart;
+  assign start_discard = at_boundary & bursts_waiting & restart & ~m_axis_tvalid;
   assign send = start_send | (~at_boundary & ~discarding & output_free);
-  assign take = send | start_discard | (~at_boundary & discarding);
+  assign discard = start_discard | (~at_boundary & discarding);
+  assign take = send | discard;
+  assign transfer = m_axis_tvalid & m_axis_tready;
 
   // Step through bursts word by word
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       read_pointer <= '0;
-      read_gray <= '0;
       read_count <= '0;
       beat <= '0;
       discarding <= 1'b0;
     end else if (take) begin
       read_pointer <= read_pointer + 6'd1;
-      read_gray <= to_gray(read_pointer + 6'd1);
       if (last_beat) begin
         read_count <= read_count + 6'd1;
         beat <= '0;
@@ -203,7 +206,21 @@ module dec_afifo (
     end
   end
 
+  // Free a word for the core side once its beat is transferred or discarded
+  // A beat waiting in the output register still counts as held, so a link reset that loses it sets the
+  // output-loss flag. A discard starts only with the output register empty, so the count steps by one.
+  always_ff @(posedge clk_link or negedge rst_link_n) begin
+    if (!rst_link_n) begin
+      done_pointer <= '0;
+      read_gray <= '0;
+    end else if (transfer || discard) begin
+      done_pointer <= done_pointer + 6'd1;
+      read_gray <= to_gray(done_pointer + 6'd1);
+    end
+  end
+
   assert property (@(posedge clk_link) disable iff (!rst_link_n) $countones(read_gray ^ $past(read_gray)) <= 1);
+  assert property (@(posedge clk_link) disable iff (!rst_link_n) !(transfer && discard));
 
   // Acknowledge once every burst published before the restart is gone
   always_ff @(posedge clk_link or negedge rst_link_n) begin
