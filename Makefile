@@ -219,12 +219,29 @@ model:
 	@mkdir -p $(MODEL_BUILD)
 	@for name in ctrn fifo; do \
 		echo "model: checking $$name"; \
-		rumur model/$$name.m -o $(MODEL_BUILD)/$$name.c || exit 1; \
+		rumur --threads 2 model/$$name.m -o $(MODEL_BUILD)/$$name.c || exit 1; \
 		cc -O2 -mcx16 -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c -lpthread || exit 1; \
 		timeout 300 $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1; \
 		status=$$?; \
 		tail -3 $(MODEL_BUILD)/$$name.log; \
 		grep -q "No error found" $(MODEL_BUILD)/$$name.log || { echo "model: $$name failed (exit $$status)"; exit 1; }; \
+	done
+
+# Every faulty variant under tests/cases/model must give a counterexample
+.PHONY: test-model
+test-model:
+	@mkdir -p $(MODEL_BUILD)/cases
+	@for path in tests/cases/model/*.m; do \
+		name=$$(basename $$path .m); \
+		echo "test-model: checking $$name, which must fail"; \
+		rumur --threads 2 $$path -o $(MODEL_BUILD)/cases/$$name.c || exit 1; \
+		cc -O2 -mcx16 -o $(MODEL_BUILD)/cases/$$name $(MODEL_BUILD)/cases/$$name.c -lpthread || exit 1; \
+		timeout 300 $(MODEL_BUILD)/cases/$$name > $(MODEL_BUILD)/cases/$$name.log 2>&1; \
+		status=$$?; \
+		grep -m1 "Assertion failed\|Invariant .* failed" $(MODEL_BUILD)/cases/$$name.log; \
+		if [ $$status -ne 1 ] || ! grep -q "error(s) found" $(MODEL_BUILD)/cases/$$name.log; then \
+			echo "test-model: $$name did not give a counterexample (exit $$status)"; exit 1; \
+		fi; \
 	done
 
 # Function checks on the RTL and the testbench

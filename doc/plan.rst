@@ -450,7 +450,7 @@ Protocol models
 ---------------
 
 Two ordering protocols of the block are model-checked with Rumur (``make model``, outside CI).
-Each model is scaled down to the smallest size at which requests collide, and each takes under a second.
+Each model is scaled down to the smallest size at which requests collide, and each takes a few seconds on two threads.
 
 The corner-turn model (model/ctrn.m) has 2 rows of 4 channel slots, so a sequence number has 3 bits and a frame rotates it by one bit.
 It runs every channel count from 2 to 4 (the smallest, 2, keeps the block's ratio of 1,024 slots to 16 rows for C = 64), with a change of channel count between any two rows, and checks that no write overwrites an unread sample of a complete frame, that every burst reads the samples of its own frame, row and channel, and that the writer never deadlocks.
@@ -460,6 +460,13 @@ The model leaves out the four banks, because the bank map is a bijection of slot
 The FIFO model (model/fifo.m) has 4 words and 3-word bursts, so a burst wraps and two bursts never fit, as in the block.
 Synchronizers are copies that catch up with their source at any time, which is what a Gray count or a single bit gives.
 It allows two resets of either kind at any point, and checks that the link side sends only published bursts, whole, in order, with no word of another burst and none twice, that the core side never overruns the link side, and that bursts keep flowing.
+
+The link reset is modelled in the steps that the RTL takes: the pin's fall clears the link side at once, the core copy clears the core side's counts and tokens after any number of core steps (during which the core side may already see the link side's cleared count and acknowledge), the write side may still write into the cleared FIFO until it stops, and it then drops a begun burst.
+The link side's output register holds one beat, which the receiver takes at any time.
+A word counts as finished for the core side when its beat is transferred or discarded, a discard starts only with the register empty, and the link reset empties the register.
+At every link reset the model compares the output-loss flag with what the reset loses: the flag must be set if a burst has been begun, a published burst is unsent or a beat waits in the output register, and it must stay clear on an idle link.
+Two faulty variants under tests/cases/model must give counterexamples (``make test-model``): a core copy whose clear lands inside a write, as an asynchronous assertion allowed, and a count that steps when a beat is loaded into the output register, as the RTL of release 1.3 had it, which loses a waiting last beat without the flag.
+The model steps atomically, so it cannot show that the finished count steps at most once a cycle, which rests on the RTL's assertions, and it reduces the flag's sampling cycle and the synchronizers' lag to a sample at the pin's fall.
 With a level request and acknowledge it finds a core reset between the two phases after which the core resumes on a stale acknowledge, which is why the restart uses a token.
 The model leaves out data values, the channel table and the header, which follow the words.
 
