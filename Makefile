@@ -189,6 +189,21 @@ test-final-checks:
 	@mkdir -p build/finalcheck
 	FINAL_CHECK_BASE=$(FINAL_ODB) FINAL_SPARES_USED=$(SPARES_USED) sh tests/test_final_checks.sh build/finalcheck/test
 
+# Reset assertion through the clear arcs, which sign-off's timing leaves off, at slow and fast.
+# Shown to fail on release 1.3's database, whose core copy of the link reset cleared from the pin.
+RESET_ODB ?= $(RELEASE_RESULTS)/6_final
+.PHONY: reset-paths
+reset-paths:
+	@mkdir -p build/reset_paths
+	@for corner in slow fast; do \
+		PROJECT_DIR=$(CURDIR) FLOW_HOME=$(FLOW_HOME) PDK_ROOT=$(PDK_ROOT) RESET_ODB=$(abspath $(RESET_ODB)) RESET_CORNER=$$corner \
+			RESET_WORK=$(CURDIR)/build/reset_paths openroad -exit -no_init -threads 4 scripts/reset_paths.tcl \
+			> build/reset_paths/$$corner.log 2>&1; \
+		status=$$?; \
+		grep "^reset_paths:" build/reset_paths/$$corner.log | grep -v "RESET_B from"; \
+		test $$status -eq 0 && grep -q "^reset_paths: $$corner passed" build/reset_paths/$$corner.log || exit 1; \
+	done
+
 # Power by clock tree part at typical, with the activity of the last sign-off run. POWER_ODB may be any
 # stage's database; without POWER_SPEF the wires are estimated from placement.
 POWER_ODB ?= $(FINAL_ODB)
@@ -310,7 +325,7 @@ signoff-steps:
 	$(MAKE) --no-print-directory finish
 	$(MAKE) --no-print-directory eco
 	@passed=0; failed=0; \
-	for step in check-power-sources signoff-run check-final scan-shift-sim reset-x-sim check-floorplan \
+	for step in check-power-sources signoff-run check-final reset-paths scan-shift-sim reset-x-sim check-floorplan \
 		test-cell-list test-final-checks test-netlist-sim bench-wrap views check-views test-views; do \
 		echo "signoff: make $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \

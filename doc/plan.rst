@@ -647,11 +647,14 @@ Each is synchronized in its own domain by ``dec_rst_sync``, and ``test_mode`` by
      - synchronous, after two clk_core edges
      - synchronous, after two clk_core edges
 
-The core reset and the core copy of the link reset are asserted through their synchronizers as well as released, so their assertion is timed against clk_core like any other path.
+The core reset and the core copy of the link reset are asserted through their synchronizers as well as released, so their clears leave a clk_core edge and must reach every register that they do not clear within the cycle.
 An asynchronous assertion of the core reset could clear the FIFO's write address and write enable registers at slightly different times and overwrite a FIFO word that must survive the reset.
 The core copy clears the FIFO's core-side pointers and tokens, which feed the write enable, the burst handshake and the write index through logic alone, and those registers are cleared only by the core reset.
 Asserted at an arbitrary phase of clk_core, the copy could reach some of them before an edge and others after it, and the core side would then write the next burst from the middle.
 The link reset is asserted directly on the link side, where every register that it does not clear (the beat data and the channel) is loaded again on the edge that raises ``m_axis_tvalid``.
+Sign-off times the release of each reset by recovery and removal, but it leaves the arcs through a flop's clear pin off, as OpenSTA does by default, so it does not time what an assertion does downstream.
+``make reset-paths`` times those paths with the arcs on, at slow and fast: from the core copy's last stage to every register, clock-gate enable and SRAM pin that its clears reach, and from the core reset's last stage to the enables of the FIFO word and channel clock gates, whose contents must survive a core reset.
+It also fails when a stage flop of either synchronizer is cleared from its pin.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -696,6 +699,7 @@ Because each stage follows the pin on clk_core edges, a release between two link
 Either condition sets ``stat_error[3]`` on the fifth clk_core edge after the edge on which the first stage takes the fall, which is the sixth edge after the pin falls, or the seventh when the first stage takes the fall one edge late.
 The core side sees the link side's read pointer two or three cycles late, so a burst whose last beat left that short a time before the reset also sets the flag.
 A reset of an idle link, with no word waiting and no burst begun, leaves the flag as it is.
+The core reset clears the flag and the history that it is judged from, so a link reset whose fall the first stage takes before the third clk_core edge after ``rst_core_n`` rises leaves flag 3 clear, even when it costs the burst that the link side was finishing across the core reset.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
