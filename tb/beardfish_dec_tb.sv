@@ -23,6 +23,9 @@ module beardfish_dec_tb;
   localparam int FRAME_SHOTS = 128;
   localparam int PASS_SHOTS = 8;
   localparam int STARTUP_SAMPLES = 6;
+  localparam int SWEEP_REACH = 10;
+  localparam int SWEEP_GAP = 15;
+  localparam int SWEEP_CHANNELS = 52;
 
   typedef struct {
     bit [15:0] data;
@@ -166,6 +169,9 @@ module beardfish_dec_tb;
   int old_bursts_taken;
   int link_resets;
   bit rx_header_expected;
+  int resync_found;
+  int resync_exact;
+  longint link_core_edges[8];
   event header_taken;
   event burst_taken;
 
@@ -195,6 +201,18 @@ module beardfish_dec_tb;
   int constant_sample;
   int settle_sequence;
   int settled_channels;
+  int quick_release_losses;
+
+  // Link reset sweep over a burst's first FIFO write
+  bit sweep_on;
+  longint release_cycles[int];
+  bit swept[int];
+  longint delay_least;
+  longint delay_most;
+  int sweep_delays_checked;
+  int sweep_kept;
+  int sweep_lost_late;
+  int sweep_lost_early;
 
   function automatic void fail(string message);
     errors++;
@@ -320,8 +338,15 @@ module beardfish_dec_tb;
 
   function automatic void take_word();
     completion_t entry;
+    int queued;
+    queued = model.bursts.size();
     model.put_word(bus_word.data, bus_word.dest, bus_word.user, bus_word.last);
     words_taken++;
+
+    // Note the sample that releases a burst
+    if (sweep_on && model.bursts.size() > queued) begin
+      release_cycles[model.bursts[model.bursts.size() - 1].channel] = core_cycle;
+    end
     last_progress = $realtime;
     if (model.word_started_shot) begin
       if (model.word_started_sequence || shots_since_reset == 0) begin
@@ -493,6 +518,9 @@ module beardfish_dec_tb;
     link_cycle++;
     burst_end = 1'b0;
     last_link_edge = $realtime;
+
+    // Count the clk_core edges before this one
+    link_core_edges[link_cycle % 8] = last_core_edge < $realtime ? core_cycle : core_cycle - 1;
     if (!rst_link_n) begin
       if (link_high_edges > 0) begin
         link_low_edges = 0;
@@ -561,6 +589,9 @@ module beardfish_dec_tb;
       rx_header_time = $realtime;
       rx_header_expected = header_expected();
       header_beats++;
+      if (sweep_on) begin
+        check_write_delay();
+      end
       -> header_taken;
     end else begin
       if (m_axis_tuser !== 1'b0) begin
@@ -621,6 +652,7 @@ module beardfish_dec_tb;
   function automatic void check_burst();
     dec_burst_t expected;
     int found;
+    int last_channel;
     string differences;
 
     // Accept bursts that were already published before a core reset
@@ -653,6 +685,14 @@ module beardfish_dec_tb;
         fail($sformatf("burst of channel %0d, header %s after the link reset is not among the next %0d expected",
                        rx_channel, header_text(rx_header), resync_limit + 1));
       end
+      if (resync_exact >= 0 && found != resync_exact) begin
+        fail($sformatf("burst of channel %0d after two link resets is burst %0d of those expected, %0d bursts lost, %0d expected",
+                       rx_channel, found + 1, found, resync_exact));
+      end else if (resync_exact >= 0) begin
+        quick_release_losses++;
+      end
+      resync_exact = -1;
+      resync_found = found;
 
       // Carry on from the burst received, so that one miss is reported once
       if (found < 0) begin
@@ -691,7 +731,11 @@ module beardfish_dec_tb;
       check_settled(expected.channel);
     end
     check_count_wrap(expected);
-    if (model.bursts.size() == 0 || model.bursts[0].channel == 0) begin
+    last_channel = expected.channel;
+    if (sequence_positions.exists(expected.sequence_id)) begin
+      last_channel = sequence_positions[expected.sequence_id] / 4 - 1;
+    end
+    if (expected.channel == last_channel && (model.bursts.size() == 0 || model.bursts[0].channel == 0)) begin
       frames_checked++;
       if (expected.frame > 0) begin
         later_frames++;
@@ -758,11 +802,12 @@ module beardfish_dec_tb;
     loaded = hold_pending && held_user === 1'b1 && ready_low_run >= 100;
 
     // Bound the bursts that this reset may cost. With a header stalled, the FIFO holds that
-    // burst and part of the next, and no third burst can begin. A release that lasts at most two
-    // clk_core edges never reaches the core side, so it adds nothing to the previous reset's loss.
+    // burst and part of the next, and no third burst can begin. A release of fewer clk_core edges
+    // than a burst has words lets the write side run for as many cycles, which begins at most one
+    // burst and publishes none, so the second reset adds that burst to the first one's loss.
     limit = loaded ? 2 : RESYNC_WINDOW;
-    if (resync && link_high_core_edges <= 2) begin
-      limit = resync_limit;
+    if (resync && link_high_core_edges <= BURST_SAMPLES) begin
+      limit = resync_limit + 1;
     end else if (resync) begin
       limit = resync_limit + limit;
     end
@@ -789,6 +834,7 @@ module beardfish_dec_tb;
     end
     rx_beats = 0;
     resync = !quiet;
+    resync_exact = -1;
     old_bursts.delete();
     link_resets++;
     state = "words may be waiting";
@@ -1542,10 +1588,12 @@ module beardfish_dec_tb;
     insert_packet({GROUP_CLEAR, 8});
 
     // Release the link for one to three clk_core edges between two resets, with a header stalled
-    // and the next bursts waiting in the corner-turn
+    // and the next bursts waiting in the corner-turn. The write side runs while the copy is released
+    // and begins the third burst, which the second reset costs as well.
     for (int edges = 1; edges <= 3; edges++) begin
       stall_header();
       link_reset_twice(8.0 * LINK_PERIOD, edges);
+      resync_exact = 3;
       ready_mode = READY_HIGH;
       idle(100);
       if (stat_error[FLAG_LOSS] !== 1'b1) begin
@@ -1554,10 +1602,14 @@ module beardfish_dec_tb;
       insert_packet({GROUP_CLEAR, 8});
     end
 
-    // Sweep the assertion over the hand-over of a burst
+    // Sweep the assertion over the hand-over of a burst. A point that could cost a frame's last
+    // burst waits for the next frame, so that the end of every frame is received.
     for (int point = 0; point < points; point++) begin
       offset = (point + seed) % 32;
       wait_bursts(2);
+      while (model.bursts.size() > 0 && model.bursts[0].channel + RESYNC_WINDOW >= model.channels) begin
+        wait_bursts(1);
+      end
       @(header_taken);
       repeat (offset) @(posedge clk_core);
       #(0.001 * $urandom_range(int'(core_period * 1000.0)));
@@ -1568,6 +1620,195 @@ module beardfish_dec_tb;
     traffic_on = 1'b0;
     checkpoint("after the sweep");
     drain("rst_link");
+    sweep_first_write();
+  endtask
+
+  // Narrow the delay from a burst's releasing sample to its first FIFO write. The count crosses in two
+  // clk_link flops and m_axis_tvalid rises on the next edge, so a burst written into an empty FIFO had its
+  // last word written between the link edges four and three edges before its header's handshake. That
+  // window holds one or two clk_core edges, and bursts at other phases pin the delay down.
+  function automatic void check_write_delay();
+    longint least;
+    longint most;
+    if (!release_cycles.exists(rx_channel) || swept.exists(rx_channel) || rx_channel >= SWEEP_CHANNELS) begin
+      return;
+    end
+    least = link_core_edges[(link_cycle - 4) % 8] + 1 - BURST_SAMPLES - release_cycles[rx_channel];
+    most = link_core_edges[(link_cycle - 3) % 8] - BURST_SAMPLES - release_cycles[rx_channel];
+    if (least > delay_least) begin
+      delay_least = least;
+    end
+    if (most < delay_most) begin
+      delay_most = most;
+    end
+    if (delay_least > delay_most) begin
+      fail($sformatf("burst of channel %0d written %0d to %0d clk_core edges after its last sample, which no other burst allows",
+                     rx_channel, least, most));
+      delay_least = most;
+      delay_most = most;
+    end
+    sweep_delays_checked++;
+  endfunction
+
+  // Sweep a link reset over the first FIFO write of a burst, one clk_core cycle per point. The first
+  // channels of a frame's last shot are paced so that each of their bursts finds the FIFO empty. Odd
+  // channels take the points once the bursts in between have pinned down when a burst is first written.
+  task automatic sweep_first_write();
+    int shots;
+    int offset;
+    int channel;
+    int target;
+    longint first_write;
+    longint fall_edge;
+    int waited;
+    int rise_edge;
+    bit lost;
+    bit expected_loss;
+    string outcome;
+    string flag_later;
+    string write_side;
+
+    // Run to the last shot of a frame
+    ready_mode = READY_HIGH;
+    gap_percent = 0;
+    clear_status(8);
+    shots = (2 * FRAME_SHOTS - 1 - model.next_shot % FRAME_SHOTS) % FRAME_SHOTS;
+    $display("[%0d ns] %s: %0d shots to the last shot of frame %0d", longint'($realtime), test_name, shots,
+             (model.next_shot + shots) / FRAME_SHOTS);
+    run_shots(shots);
+    release_cycles.delete();
+    swept.delete();
+    delay_least = 0;
+    delay_most = 1000;
+    sweep_on = 1'b1;
+    for (int n = 0; n < stream_positions; n++) begin
+      push_word(next_sample(), 1'b0, n == 0, 1'b0);
+      if (n < 4 * SWEEP_CHANNELS) begin
+        source[source.size() - 1].gap = SWEEP_GAP;
+      end
+    end
+    $display("[%0d ns] %s: last shot of the frame queued, channels 0 to %0d at one sample every %0d cycles",
+             longint'($realtime), test_name, SWEEP_CHANNELS - 1, SWEEP_GAP + 1);
+
+    channel = 1;
+    for (int point = 0; point <= 2 * SWEEP_REACH; point++) begin
+      offset = point - SWEEP_REACH;
+
+      // Take the next odd channel released once the delay is known
+      forever begin
+        waited = 0;
+        while (!release_cycles.exists(channel) && waited < 100000) begin
+          @(negedge clk_core);
+          waited++;
+        end
+        if (delay_least == delay_most || !release_cycles.exists(channel)) begin
+          break;
+        end
+        channel += 2;
+      end
+      if (delay_least != delay_most || channel >= SWEEP_CHANNELS) begin
+        fail($sformatf("first writes not known by channel %0d (%0d to %0d cycles after the last sample)", channel,
+                       delay_least, delay_most));
+        break;
+      end
+      if (point == 0) begin
+        $display("[%0d ns] %s: bursts are written from %0d clk_core edges after their last sample", longint'($realtime),
+                 test_name, delay_least);
+      end
+      target = channel;
+      swept[target] = 1'b1;
+      channel += 2;
+
+      // Let the pin fall between edges fall_edge and fall_edge + 1
+      first_write = release_cycles[target] + delay_least;
+      fall_edge = first_write + offset;
+      if (core_cycle >= fall_edge) begin
+        fail($sformatf("the link reset for channel %0d comes too late, at clk_core edge %0d", target, core_cycle));
+        continue;
+      end
+      while (core_cycle < fall_edge) begin
+        @(negedge clk_core);
+      end
+      clear_of_edges();
+      if (stat_error[FLAG_LOSS] !== 1'b0) begin
+        fail("stat_error[3] still set before the next link reset");
+      end
+
+      // Note the edge on which the flag rises
+      rise_edge = 0;
+      fork
+        link_reset(link_reset_length());
+        begin
+          for (int step = 1; step <= 6; step++) begin
+            @(negedge clk_core);
+            if (rise_edge == 0 && stat_error[FLAG_LOSS] === 1'b1) begin
+              rise_edge = step;
+            end
+          end
+        end
+      join
+      if (rise_edge > 0) begin
+        insert_packet({GROUP_CLEAR, 8});
+      end
+
+      // Wait for the next burst to tell whether this one was lost
+      waited = 0;
+      while (resync && waited < 2000) begin
+        @(negedge clk_core);
+        waited++;
+      end
+      if (resync) begin
+        fail($sformatf("no burst arrived after the link reset at channel %0d", target));
+        continue;
+      end
+      // Judge the loss and the flag. The core side writes for the last time on the fourth clk_core edge
+      // after the pin falls, so a burst begun by then is lost, and the flag rises on the sixth edge.
+      lost = resync_found > 0;
+      expected_loss = first_write <= fall_edge + 4;
+      outcome = "burst kept";
+      if (lost) begin
+        outcome = "burst lost";
+      end
+      flag_later = "stayed low";
+      if (stat_error[FLAG_LOSS] === 1'b1) begin
+        flag_later = "rose after the sixth clk_core edge";
+      end
+      write_side = "after";
+      if (expected_loss) begin
+        write_side = "not after";
+      end
+      if (lost && rise_edge == 0) begin
+        fail($sformatf("link reset %0d cycles from the first write of channel %0d: the burst was lost and stat_error[3] %s",
+                       offset, target, flag_later));
+      end else if (lost && rise_edge < 6) begin
+        fail($sformatf("link reset %0d cycles from the first write of channel %0d: stat_error[3] rose on clk_core edge %0d after the pin fell, not the sixth",
+                       offset, target, rise_edge));
+      end else if (!lost && (rise_edge > 0 || stat_error[FLAG_LOSS] !== 1'b0)) begin
+        fail($sformatf("link reset %0d cycles from the first write of channel %0d cost no burst but set stat_error[3]",
+                       offset, target));
+      end
+      if (lost != expected_loss) begin
+        fail($sformatf("link reset %0d cycles from the first write of channel %0d: %s, though the write on edge %0d is %s the fourth edge after the pin fell",
+                       offset, target, outcome, first_write, write_side));
+      end
+      if (resync_found > 1) begin
+        fail($sformatf("link reset at channel %0d cost %0d bursts, at most 1 expected", target, resync_found));
+      end
+      if (!lost) begin
+        sweep_kept++;
+      end else if (first_write > fall_edge) begin
+        sweep_lost_late++;
+      end else begin
+        sweep_lost_early++;
+      end
+      $display("[%0d ns] %s: link reset %0d cycles from the first write of channel %0d: %s, stat_error[3] %s", longint'($realtime),
+               test_name, offset, target, outcome, rise_edge > 0 ? $sformatf("set on edge %0d", rise_edge) : "low");
+    end
+
+    // Let the rest of the frame out
+    checkpoint("after the first-write sweep");
+    drain("first-write sweep");
+    sweep_on = 1'b0;
   endtask
 
   task automatic test_rst_both();
@@ -1716,6 +1957,11 @@ module beardfish_dec_tb;
       end
       "rst_link": begin
         expect_case("link resets during the first frame's bursts", link_resets_in_bursts, 1);
+        expect_case("quick second link resets that cost the burst begun in between", quick_release_losses, 3);
+        expect_case("bursts that gave the cycle of their first write", sweep_delays_checked, 2 * SWEEP_REACH + 2);
+        expect_case("link resets that cost no burst", sweep_kept, 1);
+        expect_case("link resets that cost a burst begun after the pin fell", sweep_lost_late, 4);
+        expect_case("link resets that cost a burst begun before the pin fell", sweep_lost_early, 1);
       end
       "wrap": begin
         expect_case("shot count wraps", count_wraps, 1);
@@ -1830,6 +2076,16 @@ module beardfish_dec_tb;
     constant_sample = 0;
     settle_sequence = -1;
     settled_channels = 0;
+    quick_release_losses = 0;
+    resync_found = 0;
+    resync_exact = -1;
+    sweep_on = 1'b0;
+    delay_least = 0;
+    delay_most = 0;
+    sweep_delays_checked = 0;
+    sweep_kept = 0;
+    sweep_lost_late = 0;
+    sweep_lost_early = 0;
 
     // Hold both resets from the start
     scan_en = 1'b0;
