@@ -151,8 +151,8 @@ Second reading
    * - R5
      - An asynchronously asserted core reset can clear the FIFO's write address and write enable at different times and overwrite a word that must survive the reset.
      - medium
-     - The core reset is asserted through its synchronizer, so it reaches every register as a timed path.
-     - recovery and removal timing of the core reset net; ``test=rst_core``
+     - The core reset is asserted through its synchronizer, so its clears leave a clk_core edge. Sign-off times their release; ``make reset-paths`` times their assertion into the FIFO's clock-gate enables with the clear arcs on, which sign-off leaves off (see L4).
+     - recovery and removal timing of the core reset net; ``make reset-paths``; ``test=rst_core``
 
 Clock tree
 ----------
@@ -426,6 +426,92 @@ Every check of the release 1.2 testbench stays except the header's bit 15 and th
      - ``make bench-wrap`` runs 32,904 shots to the wrap at 32,768, with a watchdog of 120 ms for that run alone
      - a run to the wrap takes about 80 s, beyond the bench's time budget
 
+Link reset
+----------
+
+Release 1.4 changes the link-reset path on the core side of the output FIFO (doc/plan.rst, Resets and Asynchronous FIFO) and is a new layout.
+The RTL diff, the changed sections of the specification and of the interface were read by a reader who had no part in them, with the requirements and the plan.
+The reader worked each case below cycle by cycle through the RTL, drove it with benches of its own in Verilator and Icarus (160 resets swept across traffic, 80 with random values forced into the synchronizers' first stages), and timed a small netlist in OpenSTA.
+The FIFO model was brought to the reset's new steps and the output register at the same time, and found L3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The core copy of ``rst_link_n`` was asserted asynchronously and cleared the FIFO's core-side pointers and tokens at any phase of clk_core, and through logic alone they drive the write enable, the drop and the burst handshake that ``u_out.word_index`` and ``u_ctrn.burst_valid`` sample, which only the core reset clears. With the output stalled (burst A published, 16 words of burst B written, write index 16) a link reset could clear ``burst_valid`` and leave the index at 16, and the next burst was then written from word 16 and sent with 16 stale words and a stale channel, or dropped before it began.
+     - high
+     - The core copy is asserted through its two clk_core flops, so its clears leave a clk_core edge.
+     - timed simulation of the routed netlist (``make timed-link-reset-sim``); ``make reset-paths``; tests/cases/model/fifo_clear_in_write.m (``make test-model``)
+   * - L2
+     - With the FIFO empty and the link ready, a link reset one or two cycles before a burst's first write let the core side write two words into the cleared FIFO and then drop the burst, while the flag was judged only from the fill before the copy, so the burst was lost with flag 3 low.
+     - medium
+     - The flag is also set when a begun burst is dropped, and the fill is taken from the cycle before the copy's first stage takes the fall.
+     - ``test=rst_link`` (resets swept around a burst's first write; 20 errors on release 1.3's RTL)
+   * - L3
+     - The link side returned the pointer of words loaded into the output register, so with the last beat of the last burst waiting for ``m_axis_tready`` the core side saw an empty FIFO, and a link reset lost that burst with flag 3 low. Release 1.3 had the same fault.
+     - medium
+     - The count that crosses to the core side steps when a beat is transferred or a word discarded, and a discard starts only with the output register empty.
+     - model/fifo.m and tests/cases/model/fifo_load_counts.m (``make model``, ``make test-model``); the reader's bench
+   * - L4
+     - Sign-off's timing leaves the arcs through a flop's clear pin off, so the paths from the copy's and the core reset's last stage through the registers that they clear were timed by no check, and the specification called them timed.
+     - medium
+     - ``make reset-paths`` times them with the clear arcs on at slow and fast, and fails if a synchronizer stage is cleared from its pin; the specification says what sign-off times and what it leaves to that check.
+     - ``make reset-paths`` (fails on release 1.3's database)
+   * - L5
+     - A link reset whose fall comes within two clk_core edges after ``rst_core_n`` rises, with a burst on the bus, loses the burst that the link side was finishing across the core reset, and flag 3 stays clear, because the core reset clears the flag and its history.
+     - low
+     - None in the design: the core reset's clear of the flags stands, and the specification and the interface now say so.
+     - ``test=rst_link``
+   * - L6
+     - The testbench took a release of one or two clk_core edges between two link resets as unseen by the core side, which held for the asynchronous copy; the copy now follows the pin on clk_core edges, the write side runs for a cycle, and the second reset costs a third burst, which the testbench counted as an error.
+     - high (testbench)
+     - The testbench follows the specification: a release that a clk_core edge sees adds one burst to the loss.
+     - ``test=rst_link``
+   * - L7
+     - The link side's read count and acknowledge are cleared at the pin's fall and may reach the core side one edge before the copy clears the core side.
+     - none
+     - One wrong ``space`` or token value in that cycle, and no wrong outcome: the flag reads the oldest history entry, and the words written then belong to bursts that the reset costs.
+     - the reader's benches; model/fifo.m, whose core side may see both before the copy
+   * - L8
+     - Scan (a chain ending on a synchronizer's first stage), the four-state reset simulation (the copy's flops lost their asynchronous reset) and the 12-cycle state-write bound.
+     - none
+     - The copy's flops are excluded from chain ends by name and by their tied reset pins, resolve after two clk_core edges with both clocks running, and lie on no state-write path.
+     - ``make scan-shift-sim``, ``make reset-x-sim``, bench ``state_write_latency``
+
+Testbench checks changed in release 1.4
+---------------------------------------
+
+Every check of the release 1.3 testbench stays except the bound on bursts lost to a quick second link reset, which the change of the core copy's assertion moved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - check
+     - change
+     - reason
+   * - bursts lost to a quick second link reset
+     - a release that at most 16 clk_core edges see adds one burst to the first reset's loss, where a release of two edges or fewer used to add none; with a header stalled the two resets cost exactly three bursts
+     - the core copy follows the pin on clk_core edges (L6)
+   * - hand-over sweep of test=rst_link
+     - a sweep point that could cost a frame's last burst waits for the next frame
+     - each quick double reset costs one more burst, and the case "first frames after a core reset" was no longer reached
+   * - frames received
+     - a frame counts as received at its last channel's burst
+     - the paced shot of the new sweep empties the model's queue between bursts
+   * - link resets around a burst's first write (new)
+     - 21 resets from 10 cycles before to 10 after the first FIFO write of a burst, with the FIFO empty and ``m_axis_tready`` high: a lost burst must set flag 3 on exactly the sixth clk_core edge after the pin falls, an idle reset must leave it low, and a burst is lost exactly when its first write is on or before the fourth edge after the fall
+     - L2
+   * - reach of the new sweep (new)
+     - fails unless the first-write cycle is measured from at least 22 bursts, at least one reset costs nothing, at least four cost a burst begun after the fall and at least one a burst begun before it
+     - a run that no longer reaches its case would pass silently
+
 Protocol models
 ---------------
 
@@ -448,3 +534,8 @@ Protocol models
      - medium
      - The restart is a one-bit token that the core side inverts in every reset and the link side copies into its acknowledge after the discard.
      - model/fifo.m (``make model``), ``test=rst_core``
+   * - M3
+     - With the read count returned when a beat is loaded into the output register, a link reset while the last beat of the last burst waits on a low ``m_axis_tready`` loses that burst while the core side sees an empty FIFO and leaves flag 3 clear.
+     - medium
+     - The count that crosses to the core side counts words finished, stepping on a transfer or a discard, and a discard starts only with the output register empty (L3).
+     - model/fifo.m (``make model``); tests/cases/model/fifo_load_counts.m fails (``make test-model``)
