@@ -27,12 +27,13 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stage results and the project files that feed them.
 # A stage is redone when the content of its inputs changes, not their dates (scripts/flow_stamps.sh).
+# Synthesis reads only the file list of design.json, so the bench's entries there redo nothing.
 comma := ,
 empty :=
 space := $(empty) $(empty)
 RTL_FILES := $(shell jq -r '.files[]' design.json)
 FLOW_INPUTS = \
-	1_1_yosys_canonicalize.rtlil:design.json,$(subst $(space),$(comma),$(RTL_FILES)),constraints/beardfish_dec.sdc,flow/synth.mk,$(CELL_LIST)/dont_use.txt \
+	1_1_yosys_canonicalize.rtlil:$(FLOW_BUILD)/rtl_files.txt,$(subst $(space),$(comma),$(RTL_FILES)),constraints/beardfish_dec.sdc,flow/synth.mk,$(CELL_LIST)/dont_use.txt \
 	2_1_floorplan.odb:flow/config.mk,flow/scan_replace.tcl,flow/tracks.tcl,flow/fastroute.tcl \
 	2_2_floorplan_macro.odb:flow/floorplan.tcl \
 	3_3_place_gp.odb:flow/scan_stitch.tcl \
@@ -48,6 +49,7 @@ $(CELL_LIST)/dont_use.txt: scripts/cell_list.tcl $(wildcard $(STDCELL_VIEWS)/lib
 
 .PHONY: flow-inputs
 flow-inputs: $(CELL_LIST)/dont_use.txt
+	@jq -r '.files[]' design.json > $(FLOW_BUILD)/rtl_files.txt
 	@sh scripts/flow_stamps.sh check $(FLOW_RESULTS) $(FLOW_INPUTS)
 
 .PHONY: synth floorplan finish

@@ -3,7 +3,7 @@
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 
-# ABC_AREA selects the script that maps for delay on this kit, with faster logic than the default.
+# ABC_AREA = 1 selects the flow's area script (abc_area.script) rather than its speed script.
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 9708
 export LIB_FILES = $(SLOW_LIB_FILES)
