@@ -337,7 +337,7 @@ Both resets are active low and must be held for their minimum length with both c
      - the core domain restarts with reset configuration; ``s_axis_tready`` is low from two clk_core edges after the pin falls until three edges after it rises, and words accepted after the pin falls are lost with the core state; the link side finishes the burst on the bus normally (a burst that the link side starts up to three clk_core and three clk_link cycles after the pin falls is also sent whole), then discards the bursts that it has not started; the shot count restarts at 0
    * - rst_link_n
      - 4 clk_link cycles
-     - ``m_axis_tvalid`` falls at once and stays low until two clk_link edges after the pin rises; every burst not yet completely sent is lost, and so is every burst of which a word was written before the core side stopped writing; if any burst is lost, flag 3 is set on the sixth clk_core edge after the pin falls, or the seventh when the core side's synchronizer takes the fall one edge late, unless the fall comes before the third clk_core edge after ``rst_core_n`` rises, which leaves the flags as the core reset cleared them; the core resumes with the next whole burst, written from its first word
+     - ``m_axis_tvalid`` falls at once and stays low until two clk_link edges after the pin rises; every burst not yet completely sent is lost, and so is every burst of which a word was written before the core side stopped writing; if any burst is lost, flag 3 is set on the sixth clk_core edge after the pin falls, or the seventh when the core side's synchronizer takes the fall one edge late, unless the core side's synchronizer takes the fall on the first or second clk_core edge after ``rst_core_n`` rises (the fall comes before the second edge, or just too late for it), which leaves the flags as the core reset cleared them; the core resumes with the next whole burst, written from its first word
    * - both
      - the longer of the two
      - the block starts empty; no burst appears before row 15 of frame 0 has been written for its channel

@@ -26,6 +26,8 @@ module beardfish_dec_tb;
   localparam int SWEEP_REACH = 10;
   localparam int SWEEP_GAP = 15;
   localparam int SWEEP_CHANNELS = 52;
+  localparam int HOLD_GAP = 40;
+  localparam int RELEASE_EDGES[3] = '{0, 1, 3};
 
   typedef struct {
     bit [15:0] data;
@@ -213,6 +215,13 @@ module beardfish_dec_tb;
   int sweep_kept;
   int sweep_lost_late;
   int sweep_lost_early;
+
+  // Link resets that lose a waiting last beat, or follow a core reset closely
+  int hold_last_channel;
+  int last_beat_losses;
+  int release_point;
+  int release_resets_clear;
+  int release_resets_set;
 
   function automatic void fail(string message);
     errors++;
@@ -552,6 +561,10 @@ module beardfish_dec_tb;
       burst_end = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && m_axis_tlast === 1'b1;
       if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
         take_beat();
+        if (rx_beats == BURST_SAMPLES && rx_channel == hold_last_channel) begin
+          ready_mode = READY_LOW;
+          hold_last_channel = -1;
+        end
       end
       hold_pending = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
       held_data = m_axis_tdata;
@@ -813,8 +826,9 @@ module beardfish_dec_tb;
     end
     resync_limit = limit;
 
-    if (rst_core_n && core_high_edges > 2) begin
-      if (loaded) begin
+    // A beat waiting in the output register is a word that the core side still counts as held
+    if (rst_core_n && core_high_edges > 1) begin
+      if (hold_pending) begin
         model.set_output_loss(1);
       end else if (!quiet) begin
         model.set_output_loss(2);
@@ -840,6 +854,8 @@ module beardfish_dec_tb;
     state = "words may be waiting";
     if (loaded) begin
       state = "header stalled";
+    end else if (hold_pending) begin
+      state = "beat waiting";
     end else if (quiet) begin
       state = "nothing waiting";
     end
@@ -1603,12 +1619,18 @@ module beardfish_dec_tb;
     end
 
     // Sweep the assertion over the hand-over of a burst. A point that could cost a frame's last
-    // burst waits for the next frame, so that the end of every frame is received.
+    // burst waits for the next frame, and the frame's tail takes a link reset after a core reset
+    // while such points remain.
     for (int point = 0; point < points; point++) begin
       offset = (point + seed) % 32;
       wait_bursts(2);
       while (model.bursts.size() > 0 && model.bursts[0].channel + RESYNC_WINDOW >= model.channels) begin
-        wait_bursts(1);
+        if (release_point < $size(RELEASE_EDGES)) begin
+          reset_link_after_core();
+          wait_bursts(2);
+        end else begin
+          wait_bursts(1);
+        end
       end
       @(header_taken);
       repeat (offset) @(posedge clk_core);
@@ -1617,10 +1639,125 @@ module beardfish_dec_tb;
       insert_packet({GROUP_CLEAR, 8});
     end
     wait_bursts(2);
+    hold_frame_tail();
     traffic_on = 1'b0;
     checkpoint("after the sweep");
     drain("rst_link");
     sweep_first_write();
+
+    // Run whole frames for any core release points left
+    while (release_point < $size(RELEASE_EDGES)) begin
+      run_shots(FRAME_SHOTS - model.next_shot % FRAME_SHOTS);
+      wait_bursts(1);
+      hold_frame_tail();
+      checkpoint("after a core release point");
+      drain("core release points");
+    end
+  endtask
+
+  // Take the next core release point at the tail of the frame being read, if it is not over
+  task automatic hold_frame_tail();
+    if (release_point >= $size(RELEASE_EDGES)) begin
+      return;
+    end
+    while (model.bursts.size() > 0 && model.bursts[0].channel + RESYNC_WINDOW < model.channels) begin
+      wait_bursts(1);
+    end
+    if (model.bursts.size() > 0) begin
+      reset_link_after_core();
+    end
+  endtask
+
+  // Assert rst_link_n for its minimum length and note the clk_core edge after the fall on which flag 3
+  // rises, or 0
+  task automatic watch_link_reset(output int rise_edge);
+    int edge_seen;
+    edge_seen = 0;
+    fork
+      link_reset(link_reset_length());
+      begin
+        for (int step = 1; step <= 12; step++) begin
+          @(negedge clk_core);
+          if (edge_seen == 0 && stat_error[FLAG_LOSS] === 1'b1) begin
+            edge_seen = step;
+          end
+        end
+      end
+    join
+    rise_edge = edge_seen;
+  endtask
+
+  // Hold a burst on m_axis through a core reset of minimum length, then assert rst_link_n after the
+  // next offset in clk_core edges with rst_core_n high. A fall that the link synchronizer's first
+  // stage takes on the first or second of those edges leaves flag 3 as the core reset cleared it.
+  task automatic reset_link_after_core();
+    int edges;
+    int waited;
+    int rise_edge;
+    int seen_edges;
+    bit reached;
+    real start;
+    edges = RELEASE_EDGES[release_point];
+    release_point++;
+
+    // Stall whatever beat comes next
+    ready_mode = READY_LOW;
+    waited = 0;
+    while (!(hold_pending && ready_low_run >= 20) && waited < 5000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    if (!hold_pending) begin
+      fail($sformatf("no beat waited on m_axis for the link reset %0d clk_core edges after a core reset", edges));
+    end
+
+    // Assert the core reset from a falling clk_core edge, so that its release comes mid-cycle
+    @(negedge clk_core);
+    clear_of_edges();
+    $display("[%0d ns] %s: rst_core_n asserted for %0.1f ns with a beat of channel %0d waiting", longint'($realtime),
+             test_name, core_reset_length(), rx_channel);
+    start = $realtime;
+    rst_core_n = 1'b0;
+    repeat (3) @(posedge clk_core);
+    restart_stream(256);
+    #(start + core_reset_length() - $realtime);
+    clear_of_edges();
+    rst_core_n = 1'b1;
+
+    // Let the link pin fall after the chosen number of edges
+    if (edges == 0) begin
+      #1.0;
+    end else begin
+      repeat (edges) @(negedge clk_core);
+    end
+    clear_of_edges();
+    seen_edges = core_high_edges;
+    reached = seen_edges == edges && hold_pending;
+    if (!reached) begin
+      fail($sformatf("link reset after a core reset fell %0d clk_core edges after the release, %0d intended, beat waiting %b",
+                     seen_edges, edges, hold_pending));
+    end
+    watch_link_reset(rise_edge);
+    ready_mode = READY_HIGH;
+    $display("[%0d ns] %s: link reset %0d clk_core edges after the core reset ended: stat_error[3] %s", longint'($realtime),
+             test_name, seen_edges, rise_edge > 0 ? $sformatf("set on edge %0d", rise_edge) : "low");
+
+    // Judge the flag by the edge on which the first stage took the fall
+    if (seen_edges < 2 && rise_edge > 0) begin
+      fail($sformatf("link reset taken on clk_core edge %0d after rst_core_n rose: stat_error[3] set on edge %0d, expected clear",
+                     seen_edges + 1, rise_edge));
+    end else if (seen_edges >= 2 && rise_edge != 6) begin
+      fail($sformatf("link reset taken on clk_core edge %0d after rst_core_n rose cost a burst: stat_error[3] %s, expected on the sixth edge",
+                     seen_edges + 1, rise_edge > 0 ? $sformatf("set on edge %0d", rise_edge) : "stayed low"));
+    end
+    if (reached && seen_edges < 2) begin
+      release_resets_clear++;
+    end else if (reached) begin
+      release_resets_set++;
+    end
+    if (rise_edge > 0) begin
+      insert_packet({GROUP_CLEAR, 8});
+    end
   endtask
 
   // Narrow the delay from a burst's releasing sample to its first FIFO write. The count crosses in two
@@ -1683,12 +1820,16 @@ module beardfish_dec_tb;
     sweep_on = 1'b1;
     for (int n = 0; n < stream_positions; n++) begin
       push_word(next_sample(), 1'b0, n == 0, 1'b0);
-      if (n < 4 * SWEEP_CHANNELS) begin
+      // Pace one more channel for the waiting last beat, and hold the next one back
+      if (n < 4 * SWEEP_CHANNELS + 4) begin
         source[source.size() - 1].gap = SWEEP_GAP;
+      end else if (n < 4 * SWEEP_CHANNELS + 8) begin
+        source[source.size() - 1].gap = HOLD_GAP;
       end
     end
+    hold_last_channel = SWEEP_CHANNELS;
     $display("[%0d ns] %s: last shot of the frame queued, channels 0 to %0d at one sample every %0d cycles",
-             longint'($realtime), test_name, SWEEP_CHANNELS - 1, SWEEP_GAP + 1);
+             longint'($realtime), test_name, SWEEP_CHANNELS, SWEEP_GAP + 1);
 
     channel = 1;
     for (int point = 0; point <= 2 * SWEEP_REACH; point++) begin
@@ -1805,10 +1946,52 @@ module beardfish_dec_tb;
                test_name, offset, target, outcome, rise_edge > 0 ? $sformatf("set on edge %0d", rise_edge) : "low");
     end
 
+    lose_last_beat();
+    hold_frame_tail();
+
     // Let the rest of the frame out
     checkpoint("after the first-write sweep");
     drain("first-write sweep");
     sweep_on = 1'b0;
+  endtask
+
+  // Reset the link while the last beat of the only published burst waits for m_axis_tready. The next
+  // channel's samples come slowly, so that no burst has begun. The core side counts that beat as held
+  // until it is transferred, so the burst is lost with flag 3 set on the sixth clk_core edge.
+  task automatic lose_last_beat();
+    int waited;
+    int rise_edge;
+    bit reached;
+    waited = 0;
+    while (!(hold_pending && held_last === 1'b1 && ready_low_run >= 12) && waited < 20000) begin
+      @(posedge clk_link);
+      waited++;
+    end
+    reached = hold_pending && held_last === 1'b1 && rx_channel == SWEEP_CHANNELS && model.bursts.size() == 1 && !resync;
+    if (!reached) begin
+      fail($sformatf("the last beat of channel %0d never waited alone on m_axis (%0d bursts expected)", SWEEP_CHANNELS,
+                     model.bursts.size()));
+      hold_last_channel = -1;
+      ready_mode = READY_HIGH;
+      return;
+    end
+    @(negedge clk_core);
+    clear_of_edges();
+    if (stat_error[FLAG_LOSS] !== 1'b0) begin
+      fail("stat_error[3] set before the link reset under a waiting last beat");
+    end
+    watch_link_reset(rise_edge);
+    ready_mode = READY_HIGH;
+    if (rise_edge != 6) begin
+      fail($sformatf("link reset with the last beat of channel %0d waiting: stat_error[3] %s, expected on the sixth clk_core edge",
+                     SWEEP_CHANNELS, rise_edge > 0 ? $sformatf("set on edge %0d", rise_edge) : "stayed low"));
+    end
+    last_beat_losses++;
+    $display("[%0d ns] %s: link reset with the last beat of channel %0d waiting: stat_error[3] %s", longint'($realtime),
+             test_name, SWEEP_CHANNELS, rise_edge > 0 ? $sformatf("set on edge %0d", rise_edge) : "low");
+    if (rise_edge > 0) begin
+      insert_packet({GROUP_CLEAR, 8});
+    end
   endtask
 
   task automatic test_rst_both();
@@ -1962,6 +2145,9 @@ module beardfish_dec_tb;
         expect_case("link resets that cost no burst", sweep_kept, 1);
         expect_case("link resets that cost a burst begun after the pin fell", sweep_lost_late, 4);
         expect_case("link resets that cost a burst begun before the pin fell", sweep_lost_early, 1);
+        expect_case("link resets with the last beat waiting alone", last_beat_losses, 1);
+        expect_case("link resets taken on the first two edges after a core reset", release_resets_clear, 2);
+        expect_case("link resets taken later after a core reset", release_resets_set, 1);
       end
       "wrap": begin
         expect_case("shot count wraps", count_wraps, 1);
@@ -2086,6 +2272,11 @@ module beardfish_dec_tb;
     sweep_kept = 0;
     sweep_lost_late = 0;
     sweep_lost_early = 0;
+    hold_last_channel = -1;
+    last_beat_losses = 0;
+    release_point = 0;
+    release_resets_clear = 0;
+    release_resets_set = 0;
 
     // Hold both resets from the start
     scan_en = 1'b0;
