@@ -457,7 +457,7 @@ The FIFO model was brought to the reset's new steps and the output register at t
      - The link side returned the pointer of words loaded into the output register, so with the last beat of the last burst waiting for ``m_axis_tready`` the core side saw an empty FIFO, and a link reset lost that burst with flag 3 low. Release 1.3 had the same fault.
      - medium
      - The count that crosses to the core side steps when a beat is transferred or a word discarded, and a discard starts only with the output register empty.
-     - model/fifo.m and tests/cases/model/fifo_load_counts.m (``make model``, ``make test-model``); the reader's bench
+     - model/fifo.m and tests/cases/model/fifo_load_counts.m (``make model``, ``make test-model``); ``test=rst_link`` (fails on the RTL before the fix)
    * - L4
      - Sign-off's timing leaves the arcs through a flop's clear pin off, so the paths from the copy's and the core reset's last stage through the registers that they clear were timed by no check, and the specification called them timed.
      - medium
@@ -467,7 +467,7 @@ The FIFO model was brought to the reset's new steps and the output register at t
      - A link reset whose fall comes within two clk_core edges after ``rst_core_n`` rises, with a burst on the bus, loses the burst that the link side was finishing across the core reset, and flag 3 stays clear, because the core reset clears the flag and its history.
      - low
      - None in the design: the core reset's clear of the flags stands, and the specification and the interface now say so.
-     - ``test=rst_link``
+     - ``test=rst_link`` (three points, fails on a copy whose flag history leaves reset set)
    * - L6
      - The testbench took a release of one or two clk_core edges between two link resets as unseen by the core side, which held for the asynchronous copy; the copy now follows the pin on clk_core edges, the write side runs for a cycle, and the second reset costs a third burst, which the testbench counted as an error.
      - high (testbench)
@@ -508,6 +508,12 @@ Every check of the release 1.3 testbench stays except the bound on bursts lost t
    * - link resets around a burst's first write (new)
      - 21 resets from 10 cycles before to 10 after the first FIFO write of a burst, with the FIFO empty and ``m_axis_tready`` high: a lost burst must set flag 3 on exactly the sixth clk_core edge after the pin falls, an idle reset must leave it low, and a burst is lost exactly when its first write is on or before the fourth edge after the fall
      - L2
+   * - link reset with the last beat waiting (new)
+     - with the last beat of the only burst held in the output register by a low ``m_axis_tready``, flag 3 must rise on the sixth clk_core edge after the pin falls; any reset with a beat waiting now requires the flag, where it accepted either value unless a header had been stalled for 100 cycles
+     - L3
+   * - link reset soon after a core reset (new)
+     - with a beat on the bus, a link reset that the first stage takes on the first or second clk_core edge after ``rst_core_n`` rises must leave flag 3 clear, and one taken on the fourth must set it on the sixth edge
+     - L5
    * - reach of the new sweep (new)
      - fails unless the first-write cycle is measured from at least 22 bursts, at least one reset costs nothing, at least four cost a burst begun after the fall and at least one a burst begun before it
      - a run that no longer reaches its case would pass silently
