@@ -307,10 +307,10 @@ check-power-sources:
 	@tail -n +2 signoff/power_sources.toml | cmp -s - <(tail -n +2 build/power/power_sources.toml) \
 		|| { echo "check-power-sources: signoff/power_sources.toml differs from the final database (make power-sources)"; exit 1; }
 
-# Whole sign-off run
+# Whole sign-off run; SIGNOFF_ARGS=--record also writes runs/signoff.csv
 .PHONY: signoff-run
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 # Everything from a clean checkout: synthesis to the repaired database and its GDS, then the whole sign-off
 # run and the project's own checks on it.
