@@ -153,8 +153,9 @@ set before [note_instances]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# The first round's new wires can take an SRAM output over its load limit, so both rounds check it
+source $::env(ECO_SCRIPTS_DIR)/eco_limits.tcl
 if {$eco_round == 1} {
-    source $::env(ECO_SCRIPTS_DIR)/eco_limits.tcl
     source $::env(ECO_SCRIPTS_DIR)/clock_balance.tcl
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
