@@ -322,7 +322,7 @@ Resets
 ------
 
 Both resets are active low, and the pins may fall at any time relative to the clocks.
-Each is released through a two-flop synchronizer in its own domain, and ``rst_core_n`` is also asserted through its synchronizer, so its clock must run while it is low.
+Each is released through a two-flop synchronizer in its own domain, and ``rst_core_n`` and the core side's copy of ``rst_link_n`` are also asserted through theirs, so ``clk_core`` must run while either pin is low.
 Either reset may be applied alone, at any time and in either order.
 
 .. list-table::
