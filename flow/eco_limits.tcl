@@ -57,36 +57,43 @@ if {!$copied} break
 }
 puts "eco_limits: $copies clock drivers copied"
 
-# Buffer SRAM outputs that are over their load limit
+# Buffer SRAM outputs that are near their load limit
 # The SRAM's outputs allow 64 fF, and a read flop placed away from the pin edge can load one with more
-# at the slow corner. The resizer finds these but does not buffer a macro's output, so a buffer goes
-# next to the pin and takes every load.
-sta::redirect_string_begin
-report_check_types -max_capacitance -violators
-set text [sta::redirect_string_end]
+# at the slow corner. The resizer does not buffer a macro's output, so a buffer goes next to the pin and
+# takes every load. The load is read from the extraction at slow, because the timer's own check did not
+# report such an output at 64.26 fF, and the limit keeps 5% for the wires that a later round moves
+# (run main-a82ea3d: 64.26 fF at sign-off on an output that no round had buffered).
+set sram_output_limit 60.8e-15
+set slow_scene [sta::find_scene slow]
 set buffered 0
-foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)/(A_DOUT\[\d+\])\s.*VIOLATED} $line -> name pin]} continue
-    set inst [$block findInst [string map {\\ {}} $name]]
-    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "BLOCK"} continue
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    set box [$iterm getBBox]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] [$net getName]_sram_buffer]
-    set buffer_net [odb::dbNet_create $block [$net getName]_sram_buffered]
-    foreach load [$net getITerms] {
-        if {$load ne $iterm} {
-            $load disconnect
-            $load connect $buffer_net
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![string match {A_DOUT*} $pin]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set load [[get_nets -of_objects [get_pins [$inst getName]/$pin]] capacitance $slow_scene max]
+        if {$load <= $sram_output_limit} continue
+        puts [format "eco_limits: %s/%s loads %.2f fF" [$inst getName] $pin [expr {$load * 1e15}]]
+        set box [$iterm getBBox]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] [$net getName]_sram_buffer]
+        set buffer_net [odb::dbNet_create $block [$net getName]_sram_buffered]
+        foreach sink [$net getITerms] {
+            if {$sink ne $iterm} {
+                $sink disconnect
+                $sink connect $buffer_net
+            }
         }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        set macro [$inst getBBox]
+        set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - [ord::microns_to_dbu 8.0] : [$macro yMax] + [ord::microns_to_dbu 4.0]}]
+        $buffer setLocation [$box xMin] $y
+        $buffer setPlacementStatus PLACED
+        lappend ::eco_moved_nets $net
+        incr buffered
+        puts "eco_limits: [$inst getName]/$pin buffered"
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $buffer_net
-    set macro [$inst getBBox]
-    set y [expr {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax] ? [$macro yMin] - [ord::microns_to_dbu 8.0] : [$macro yMax] + [ord::microns_to_dbu 4.0]}]
-    $buffer setLocation [$box xMin] $y
-    $buffer setPlacementStatus PLACED
-    incr buffered
-    puts "eco_limits: [$inst getName]/$pin buffered"
 }
 puts "eco_limits: $buffered SRAM outputs buffered"
