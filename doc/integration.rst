@@ -3,30 +3,27 @@ Integration notes
 
 Beardfish-DEC is delivered as one hardened block, ``beardfish_dec``, on IHP SG13G2.
 It holds nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs and runs on two asynchronous clocks, ``clk_core`` at 103 MHz and ``clk_link`` at 62.5 MHz.
-This page describes release 1.3 (commit 45f9809), which marks the first frame of a sequence in bit 15 of the burst header.
-Release 1.3 is release 1.2's database (commit 564cc26, run final-69f1012, RTL dfbf4fe) with a metal-only patch of two nets, so its base layers, outline, pins, abstract and clock tree are release 1.2's.
-The patched database was signed off in run final-0758c79 and rebuilt from a clean checkout for the release (runs/release_1.3.rst), and the timing, power and hold figures on this page come from those runs unless a row names another; the figures of the base layers (placement, clock tree, spares) come from release 1.2's runs.
-Releases 1.1 (commit aec9214, run final-f8ab5f1) and 1.0 (commit e5f1b7a, run final-ca6cca3) have the same RTL, ports, outline, pins and constraints; 1.1 has no spares, and 1.0 has a different clock tree. Where a figure differs, this page names the earlier releases' beside it, most importantly the clock insertion delays below.
-Both releases bound the paths into the synchronizers at half a core period, which the SDC views carry.
+This page describes release 1.4 (commit 3e7ab74), whose core side takes the link reset through a synchronizer that asserts on clk_core edges and sets flag 3 for every burst that a link reset costs.
+Release 1.4 is a new layout from rtl/ in the frozen outline, with the floorplan, pins, supply grid, clock plan and spare-cell plan of release 1.2, so every mask changes.
+It was signed off in run final-3e7ab74, a clean build from its commit (runs/release_1.4.rst), and the figures on this page come from that run unless a row names another.
+Releases 1.3 (commit 45f9809, a metal patch of release 1.2), 1.2 (commit 564cc26), 1.1 (commit aec9214) and 1.0 (commit e5f1b7a) have the same ports, outline, pins and constraints; where a figure differs, this page names the earlier releases' beside it, most importantly the clock insertion delays below.
+Every release bounds the paths into the synchronizers at half a core period, which the SDC views carry.
 What the ports do is specified in the interface description, and the README lists what is still open.
 
-Release 1.3
+Release 1.4
 -----------
 
-Only the header beat of each burst changes at the ports: bit 15 is 1 on every burst of frame 0 of a sequence, and bits 14:0 carry the shot count modulo 32,768 (the interface description, section Output stream).
-A packetizer that passed the 16-bit shot count on must now take bit 15 as a flag.
+At the ports, only the link reset's effect on the output changes (the interface description, sections Resets and Status).
+The core side now stops writing two clk_core edges later than before (its last write is on the fourth edge after the pin falls), a burst of which a word was written before it stops is lost, and flag 3 is set on the sixth clk_core edge after ``rst_link_n`` falls (the seventh if the synchronizer takes the fall one edge late) whenever a burst is lost, also when its last beat waited for ``m_axis_tready``.
+``clk_core`` must run while ``rst_link_n`` is low, as it must while ``rst_core_n`` is.
 
-The change is made in metal on wafers of release 1.2.
-Order these seven masks again: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4.
-Metal1 changes only in two Via1 landing pads (0.052 um2 in all), and the other six carry the new wiring of two nets.
-Every other mask is release 1.2's: every layer up to and including Cont, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2.
-The abstract (LEF) and the pins are unchanged, and so are the supply grid and the clock insertion delays, so the chip's floorplan, routing, grid and clock tree stay as they are.
-Replace the netlist, SPEF, Liberty and SDC views with those of release 1.3, and run the chip's metal fill again over the block, because the fill must keep clear of the new wires.
+The layout is new, so replace every view of the block, the GDS and the abstract among them.
+The outline, the pins, the supply pins and straps and the layers used are those of release 1.2, so the chip's floorplan and grid stay as they are, but the clock insertion delays moved (section Clocks), so balance the chip's tree again to this release's figures.
 
 Views
 -----
 
-``make views`` writes the hand-off views from the final database (flow variant marker, the patched database of release 1.3) to build/views.
+``make views`` writes the hand-off views from the final database (flow variant eco) to build/views.
 The timing views are written in one session a corner, so that no corner takes another's delays.
 
 .. list-table::
@@ -97,7 +94,7 @@ The view checks also time the ports through each Liberty view and through the ne
 With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.206 ns of setup at slow and +0.036 ns of hold at fast (the same in release 1.2, +0.204 and +0.035 ns in release 1.1, +0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
 
 handoff.txt gives the hold-buffer share and the excluded-cell result of ``make check-final`` on the final database.
-In runs final-69f1012 and final-0758c79 the hold buffers were 1,103 cells and 1.04% of cell area (SRAM inputs 0), against a limit of 8%.
+In run final-3e7ab74 the hold buffers are 474 cells and 0.45% of cell area (SRAM inputs 0), against a limit of 8% (release 1.2 and 1.3: 1,103 cells, 1.04%).
 No instance of an excluded cell is in the netlist, and no drive-1 buffer or inverter sits on a clock net.
 
 Outline, pins and layers
@@ -105,7 +102,7 @@ Outline, pins and layers
 
 The die is 3,027.84 x 2,026.08 um and the core 3,007.68 x 2,003.40 um, inside margins of 10.08 um east and west and 11.34 um north and south.
 The outline is frozen with the RTL.
-Standard cells and SRAMs fill 53.43% of the core.
+Standard cells and SRAMs fill 52.24% of the core (772,434 um2 of cells and 2,375,515 um2 of SRAM, run final-3e7ab74).
 
 The 78 signal pins sit about 4 um apart in groups on three edges.
 Coordinates are in um from the lower left corner of the die, as in the LEF.
@@ -197,7 +194,8 @@ In shift mode both carry the same 40 ns tester clock.
 The port budgets are referred to the mean clock arrival at the block's registers, not to the clock pins.
 Your clock tree must therefore treat each clock pin as a sink with the insertion delay below, so that the block's registers are clocked together with the demodulator's and the packetizer's.
 Release 1.1 differs from release 1.0 here: its clock buffers are sized by load, so the mean arrivals moved by up to 0.07 ns (``clk_core`` 0.039 ns later at slow and 0.069 ns earlier at fast, ``clk_link`` 0.067 ns later at slow).
-Release 1.2 builds the same tree around the spares, and its mean arrivals lie within 0.016 ns of release 1.1's.
+Release 1.2 builds the same tree around the spares, and its mean arrivals lie within 0.016 ns of release 1.1's; release 1.3 keeps release 1.2's tree.
+Release 1.4 builds the tree again on its own placement, and its ``clk_core`` registers arrive 0.105 ns earlier at slow and 0.037 ns earlier at fast than release 1.2's.
 Balance your tree to the figures of the release that you integrate, and never mix a release's views with the other's insertion delays.
 
 .. list-table:: Mean clock arrival at the registers, from the pin, in ns (both modes)
@@ -232,12 +230,12 @@ Balance your tree to the figures of the release that you integrate, and never mi
      - 0.465
      - 0.319
 
-The nine SRAM clock pins hang on the ``clk_core`` trunk, 0.58 to 1.43 ns after the pin at the slow corner and 0.27 to 0.68 ns at the fast corner.
-They lead the registers' mean by at least 1.293 ns at slow and 0.474 ns at fast (``make check-final``), against the 0.8 ns that the specification requires at slow.
+The nine SRAM clock pins hang on the ``clk_core`` trunk, 0.57 to 1.40 ns after the pin at the slow corner and 0.26 to 0.67 ns at the fast corner.
+They lead the registers' mean by at least 1.214 ns at slow and 0.445 ns at fast (``make check-final``), against the 0.8 ns that the specification requires at slow.
 This skew is part of the block's timing, so never rebalance the block's tree from outside.
 
 In shift mode the block was timed with the tester clock reaching both clock pins at the same time.
-Chain 7 passes from a ``clk_core`` flop into the ``clk_link`` flops, and that hop was signed off with the ``clk_link`` registers clocked 1.92 ns (slow) ahead of the ``clk_core`` registers.
+Chain 7 passes from a ``clk_core`` flop into the ``clk_link`` flops, and that hop was signed off with the ``clk_link`` registers clocked 1.82 ns (slow) ahead of the ``clk_core`` registers.
 If your test clock reaches the two pins at different times, time that hop again with your arrivals.
 
 Port timing
@@ -344,8 +342,8 @@ Scan
 ----
 
 Every register of the design is a scan flop.
-The 68 unused spare flops are outside the chains.
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 747 or 748 flops each, and chain 7 ends with the 69 ``clk_link`` flops, so ``scan_out[7]`` is timed on ``clk_link``.
+The 66 unused spare flops are outside the chains.
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, 747 or 748 flops each, and chain 7 ends with the 74 ``clk_link`` flops, so ``scan_out[7]`` is timed on ``clk_link``.
 There is no lockup latch.
 
 For shift, drive ``test_mode`` and ``scan_en`` high and both clock pins from the tester clock (40 ns).
@@ -365,10 +363,10 @@ Fill adds wire capacitance that the block's extraction did not include, so time 
 Spare cells and metal-only fixes
 --------------------------------
 
-From release 1.2 the base layers carry 34 clusters of spare cells, so that a functional fix can be made in metal alone on base wafers that are already made.
+From release 1.2 the base layers carry clusters of spare cells, so that a functional fix can be made in metal alone on base wafers that are already made; release 1.4 has 33 clusters (1,056 spares), placed on its own placement by the same rule.
 Each cluster holds two scan flops with reset (sg13g2_sdfrbpq_1), a clock gate (sg13g2_slgcp_1), four NAND2, four NOR2, two drive-2 inverters, two drive-2 buffers, a drive-4 buffer, two MUX2, an XOR2, an XNOR2, two AOI21, two OAI21 and a spare tie-high, with seven tie-low cells holding every input.
 They are named ``spare_c<column>r<row><part>_<kind>_<index>`` (``spare_c0r3b_nor2_0``, say), and ``make check-spares`` lists them by kind and region on any database.
-The clusters follow the flops, so every flop lies within 500 um (Manhattan) of a complete cluster, at most 324.5 um and 112 um on average, and all but 6 flops have two or more clusters within that distance.
+The clusters follow the flops, so every flop lies within 500 um (Manhattan) of a complete cluster, at most 313.5 um, and every flop has two or more clusters within that distance.
 The specification's section Spare cells and metal-only ECOs derives the distance, the mix and the count.
 
 What you can ask of a metal-only fix:
@@ -381,6 +379,7 @@ A fix changes at most nine masks: Metal1 (only where a Via1 lands on a cell pin)
 TopVia1, TopMetal1, TopVia2, TopMetal2 and every base layer stay as released, and so do the grid and the pins.
 A spare flop that a fix uses is outside the scan chains unless the fix also threads it into one, and it adds one load to a clock leaf, which the ECO's sign-off times.
 
-A fix is delivered as a patch in eco/NAME (the RTL change against release 1.2's RTL, the mapping onto named spares and existing nets, and the list of spares used), built by ``make eco-synth ECO=NAME`` and ``make eco-metal ECO=NAME`` on the released database, and signed off with a configuration that carries a [frozen] table (for release 1.3, signoff/beardfish_dec.toml).
+A fix is delivered as a patch in eco/NAME (the RTL change, the mapping onto named spares and existing nets, and the list of spares used), applied by the ECO stage (flow/eco_metal.tcl) to the released database, and signed off with a configuration that carries a [frozen] table.
+The stage and its make targets ran release 1.3 on release 1.2's database and run at commit 45f9809; release 1.4's build does not contain them, so a fix of release 1.4 needs them brought to its database first.
 That configuration proves the patched netlist equal to the changed RTL, holds the base layers, ports, pin shapes, pin order, outline and the masks from TopVia1 up to the released database, and runs routing, antenna, DRC, LVS, timing and the electrical checks.
 Run your chip's metal fill again after a fix, because the fill must keep clear of the new wires.

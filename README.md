@@ -4,11 +4,11 @@ Beardfish-DEC is the decimation and corner-turn engine of a distributed acoustic
 It takes one 16-bit phase sample per core cycle from the phase demodulator, runs a 32-tap polyphase FIR (decimating by 4 in space), a three-stage CIC (decimating by 4 in slow time) and a 12-tap droop compensator (decimating by 2), turns the result into 16-sample channel bursts in four SRAM banks, and sends the bursts to the host-link packetizer on the link clock.
 It is one flat block, `beardfish_dec`, on IHP SG13G2 at 103 MHz with nine RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs, built with OpenROAD-flow-scripts and the project's own Tcl hooks on a restricted cell list.
 
-![Routed layout of the base layers, run final-69f1012](runs/final.png)
+![Routed layout of release 1.4, run final-3e7ab74](runs/final.png)
 
-The block is **signed off and released**. Release 1.3 is commit 45f9809: bit 15 of the burst header marks the first frame of a sequence, whose samples hold the filters' start-up response, and the change is made in metal alone on the base layers of release 1.2 (see Releases below).
-Release 1.2 (commit 564cc26) added 34 clusters of spare cells to the base layers and a metal-only ECO procedure, release 1.1 (commit aec9214) sized the clock tree by load, and release 1.0 is commit e5f1b7a.
-The outline is frozen (core 3,007.68 x 2,003.40 um), and so are the base layers of release 1.2, built from the RTL of commit dfbf4fe; rtl/ holds revision 1.3, whose one change since then is eco/marker/rtl.patch.
+The block is **signed off and released**. Release 1.4 is commit 3e7ab74: the core side's copy of the link reset is asserted on clk_core edges, flag 3 is set for every burst that a link reset costs, and the block is a new layout from rtl/ in the frozen outline (see Releases below).
+Release 1.3 (commit 45f9809) marked the first frame of a sequence in the burst header with a metal-only patch of release 1.2, release 1.2 (commit 564cc26) added 34 clusters of spare cells and a metal-only ECO procedure, release 1.1 (commit aec9214) sized the clock tree by load, and release 1.0 is commit e5f1b7a.
+The outline is frozen (core 3,007.68 x 2,003.40 um), and rtl/ holds revision 1.4 (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
