@@ -899,14 +899,14 @@ The clusters follow the flops rather than a regular grid, because the flops are 
 The core is cut into 9 x 6 fields of 334.2 x 333.9 um.
 A field with at least 20 flops gets one cluster for every 400 flops it holds, started (so 401 flops get two), and each cluster is placed at the centroid of its share of the field's flops, the shares being split along x.
 A field with fewer than 20 flops leaves them to the clusters of its neighbours.
-On the release 1.1 placement that gives 34 clusters.
+On the release 1.1 placement that gave 34 clusters, and on release 1.4's placement 33.
 
 Insertion
 ~~~~~~~~~
 
-flow/spares.tcl runs as a stage of its own between detailed placement and the clock tree, on the placed database of release 1.1 with every other cell locked, and writes 3_6_place_spares.odb, which the tree builder reads as 3_place.odb.
+flow/spares.tcl runs as a stage of its own between detailed placement and the clock tree, on the placed database with every other cell locked, and writes 3_6_place_spares.odb, which the tree builder reads as 3_place.odb.
 The spares go into the whitespace beside their centres, and the legalizer moves nothing else.
-Placing the design again with them was not needed: the placement had room at every centre (the largest move of a spare was 40 um), and the placement of 1.0 and 1.1 stays as it was signed off.
+Placing the design again with them was not needed: the placement had room at every centre (the largest move of a spare was 40 um in release 1.2).
 Spares never lie under the SRAMs or their halos, where Metal1 to Metal4 are blocked, because the halos are hard placement blockages.
 
 Every spare input is tied low by a tie cell of its own cluster, at most eight inputs to a tie because of Liberty's fanout limit.
@@ -923,15 +923,15 @@ Filler cells only fill empty sites, so they never cover a spare.
 Cost
 ~~~~
 
-The 34 clusters hold 1,088 cells and 14,374 um2, 1.85% of the final standard-cell area (776,777 um2 in run final-69f1012), which lies in the usual 1 to 2%.
+In release 1.4 the 33 clusters hold 1,056 cells and 13,951 um2, 1.81% of the final standard-cell area (772,434 um2 in run final-3e7ab74), which lies in the usual 1 to 2% (release 1.2: 34 clusters, 14,374 um2, 1.85%).
 The count is set by the reach and by one cluster per 400 flops.
-Every flop but 6 has two or more complete clusters within 500 um (5,711 have three or more), so a fix of a few tens of gates and a few flops can draw on more than one cluster.
-Utilization rises from 52.08% in release 1.1 to 52.32%, inside the frozen outline and under the plan's 53%.
+Every flop has two or more complete clusters within 500 um (5,762 have three or more, and the farthest flop is 313.5 um from its nearest), so a fix of a few tens of gates and a few flops can draw on more than one cluster.
+Utilization is 52.24% in release 1.4 (52.08% in release 1.1 without spares, 52.32% in release 1.2), inside the frozen outline and under the plan's 53%.
 The spares leak at every corner and switch never, so their power is their leakage.
 
 Using a spare flop adds one load to a ``clk_core`` leaf.
 The ECO takes a leaf of the same clock tree as the registers that the new flop joins, with fewer than eight loads so that the fanout limit holds, driven within 100 um of the spare, and among those the one whose flops arrive closest to those registers at slow.
-A buffer's delay grows by about 2.3 ps per fF at slow, and the pin and its wire add 2.7 fF and 0.16 fF/um, so a leaf driven 30 um away slows its flops by about 18 ps and one 100 um away by about 43 ps, against the 47 ps that release 1.1 leaves under the spread bound (0.438 of 0.485 ns).
+A buffer's delay grows by about 2.3 ps per fF at slow, and the pin and its wire add 2.7 fF and 0.16 fF/um, so a leaf driven 30 um away slows its flops by about 18 ps and one 100 um away by about 43 ps, against the 48 ps that release 1.4 leaves under the spread bound (0.437 of 0.485 ns, run final-3e7ab74).
 The whole leaf is routed again, so its other flops move too, and sign-off of the ECO judges the spread again.
 The flop's reset goes to a net with room in the reset tree of the registers that it joins, because about half of the reset nets already carry eight loads.
 The ECO stage stops on any touched net with more than eight loads.
