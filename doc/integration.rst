@@ -58,7 +58,7 @@ Add your own drivers when you time the chip.
 The Liberty, SDC and SPEF figures below come from the view checks of ``make views``, which time the netlist, SDC and SPEF views again in plain OpenSTA.
 The sign-off figures beside them are those of the block itself.
 
-.. list-table:: Worst slack in ns (views: ``make check-views`` on the database of run final-0758c79, release 1.3, the same to the picosecond as release 1.2's)
+.. list-table:: Worst slack in ns (sign-off: run final-3e7ab74; views: ``make check-views`` on the same database)
    :header-rows: 1
 
    * - mode, corner
@@ -66,32 +66,32 @@ The sign-off figures beside them are those of the block itself.
      - hold, sign-off
      - setup and hold, views
    * - func, slow
-     - +0.616
-     - +0.174
-     - equal to sign-off's
+     - +0.450
+     - +0.197
+     - setup +0.451 (1.5 ps more than sign-off), hold equal
    * - func, typical
-     - +2.263
-     - +0.116
+     - +2.320
+     - +0.126
      - equal to sign-off's
    * - func, fast
-     - +2.577
-     - +0.068
+     - +2.608
+     - +0.067
      - equal to sign-off's
    * - shift, slow
-     - +11.428
-     - +0.174
+     - +11.475
+     - +0.197
      - equal to sign-off's
    * - shift, typical
-     - +11.947
-     - +0.116
+     - +12.004
+     - +0.126
      - equal to sign-off's
    * - shift, fast
-     - +12.261
-     - +0.068
+     - +12.292
+     - +0.067
      - equal to sign-off's
 
-The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 2.9 ps at slow, 2.8 ps at typical and 2.6 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
-With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.206 ns of setup at slow and +0.036 ns of hold at fast (the same in release 1.2, +0.204 and +0.035 ns in release 1.1, +0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
+The view checks also time the ports through each Liberty view and through the netlist with its SPEF, and the two agree within 3.0 ps at slow, 2.6 ps at typical and 2.5 ps at fast, on the clock-to-output arc of ``stat_error``, where the view leaves out the output net's wire delay.
+With the kit's own cell Liberty (revision 0.1.4) in place of the platform's (0.1.3), which sign-off reads, the same views give +0.210 ns of setup at slow and +0.030 ns of hold at fast (+0.206 and +0.036 ns in releases 1.2 and 1.3, +0.204 and +0.035 ns in release 1.1, +0.118 and +0.030 ns in release 1.0): the block meets both, but only the platform's figures equal sign-off's.
 
 handoff.txt gives the hold-buffer share and the excluded-cell result of ``make check-final`` on the final database.
 In run final-3e7ab74 the hold buffers are 474 cells and 0.45% of cell area (SRAM inputs 0), against a limit of 8% (release 1.2 and 1.3: 1,103 cells, 1.04%).
@@ -175,15 +175,15 @@ The block's share is its measured drop rounded up to 0.1% per rail, which leaves
      - block's share
      - left to the chip
    * - ``VDD``
-     - 0.049% (0.584 mV)
+     - 0.054% (0.644 mV)
      - 0.1%
      - 2.9%
    * - ``VSS``
-     - 0.068% (0.810 mV)
+     - 0.059% (0.702 mV)
      - 0.1%
      - 2.9%
 
-The block draws 36.8 mW at the typical corner in the testbench's sustained workload (sign-off power), 6.2 mW of it in the clock tree; release 1.0 drew 51.0 mW.
+The block draws 36.9 mW at the typical corner in the testbench's sustained workload (sign-off power, run final-3e7ab74), 6.2 mW of it in the clock tree; release 1.2 drew 36.8 mW and release 1.0 51.0 mW.
 If your straps are sparser than assumed, the block's drop grows beyond its share, so run the drop analysis of the chip with the block's grid in it.
 
 Clocks
@@ -198,13 +198,21 @@ Release 1.2 builds the same tree around the spares, and its mean arrivals lie wi
 Release 1.4 builds the tree again on its own placement, and its ``clk_core`` registers arrive 0.105 ns earlier at slow and 0.037 ns earlier at fast than release 1.2's.
 Balance your tree to the figures of the release that you integrate, and never mix a release's views with the other's insertion delays.
 
-.. list-table:: Mean clock arrival at the registers, from the pin, in ns (both modes)
+.. list-table:: Mean clock arrival at the registers, from the pin, in ns (both modes; release 1.3 has release 1.2's tree)
    :header-rows: 1
 
    * - clock
      - slow
      - typical
      - fast
+   * - ``clk_core``, release 1.4
+     - 2.618
+     - 1.649
+     - 1.112
+   * - ``clk_link``, release 1.4
+     - 0.799
+     - 0.489
+     - 0.312
    * - ``clk_core``, release 1.2
      - 2.723
      - 1.709
@@ -287,7 +295,7 @@ Every input is assumed to be driven by an sg13g2_buf_4 and every output to load 
 
 The port registers' clocks lie close to the mean, so a budget seen from the chip moves by no more than the skew below (sign-off clocks check, limit 0.5 ns in func and 1.2 ns in shift).
 
-.. list-table:: Port register skew from the mean, in ns
+.. list-table:: Port register skew from the mean, in ns (run final-3e7ab74)
    :header-rows: 1
 
    * - clock, mode
@@ -297,24 +305,24 @@ The port registers' clocks lie close to the mean, so a budget seen from the chip
      - fast
    * - ``clk_core``, func
      - 61
-     - 0.181
-     - 0.089
-     - 0.064
+     - 0.143
+     - 0.110
+     - 0.086
    * - ``clk_link``, func
-     - 51
-     - 0.036
-     - 0.023
-     - 0.017
+     - 56
+     - 0.040
+     - 0.025
+     - 0.020
    * - ``clk_core``, shift
-     - 5,910
-     - 0.262
-     - 0.144
-     - 0.101
+     - 5,904
+     - 0.246
+     - 0.186
+     - 0.145
    * - ``clk_link``, shift
-     - 69
-     - 0.051
-     - 0.031
-     - 0.021
+     - 74
+     - 0.040
+     - 0.025
+     - 0.020
 
 Resets
 ------

@@ -12,45 +12,56 @@ The outline is frozen (core 3,007.68 x 2,003.40 um), and rtl/ holds revision 1.4
 
 ## Targets and results
 
-Figures come from run final-0758c79 unless the row says otherwise: `signoff run signoff/beardfish_dec.toml --record` on release 1.3's database, which is release 1.2's database (variant v12eco, run final-69f1012: the placed database of the frozen flow with the spare clusters, the designed clock tree and the two-round repair of `make eco`) with the metal patch of eco/marker (run eco-marker) (runs/signoff.csv, runs/final_0758c79.rst, runs/eco_marker.rst).
-The base layers are release 1.2's, so figures of placement, clock tree and spares are the same in both runs.
-The clean build of release 1.3 is recorded in runs/release_1.3.rst.
+Figures come from run final-3e7ab74 unless the row says otherwise: `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 3e7ab74, which built release 1.4's database from rtl/ and ran `signoff run signoff/beardfish_dec.toml --record` and the project's own checks on it (runs/signoff.csv, runs/release_1.4.rst, runs/link_reset.rst).
 Timing is sign-off's, with parasitics extracted from the routed database (capacitance x1.12 at slow and x0.88 at fast), 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners: worst setup slack +0.616 ns, worst hold slack +0.068 ns (fast); the flow's final report gives +0.584 ns and +0.068 ns | final-0758c79 |
-| link clock | 16 ns, asynchronous | met; every crossing with a listed scheme (sign-off crossings 8 of 8) | final-0758c79 |
-| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,346 cells after synthesis of the base RTL (34,171 with buffers and ties aside), 5,979 flops, and 41,239 for rtl/ of release 1.3; 10 lanes gave 45,862; by unit, 37,263 with the hierarchy kept (doc/plan.rst, Units) | final-69f1012, final-0758c79; trial-10; units-3705652 |
-| memories | nine 1024x64 SRAMs | nine, placed as planned | final-69f1012 |
-| throughput | 4,096-position shot in at most 4,112 cycles | 4,096 cycles | bench `test=workload`, final-0758c79 |
-| state-write latency | at most 12 cycles | 10 cycles | bench, final-0758c79 |
-| utilization | 53% | 52.32% (776,777 um2 of cells, 14,374 um2 of them spares, and 2,375,515 um2 of SRAM); 52.08% in release 1.1 and 53.43% in release 1.0 | `make check-final`, final-69f1012 |
+| core clock | 9.708 ns at slow, 1.08 V, 125 C | setup and hold met in both modes at all corners: worst setup slack +0.450 ns, worst hold slack +0.067 ns (fast); the flow's final report gives +0.450 ns and +0.067 ns | final-3e7ab74 |
+| link clock | 16 ns, asynchronous | met; every crossing with a listed scheme (sign-off crossings 8 of 8) | final-3e7ab74 |
+| size | about 31,000 cells, N_LANES 9 to 12 | N_LANES = 9: 41,314 cells after synthesis, 5,978 flops; 10 lanes gave 45,862; by unit, 37,263 with the hierarchy kept in release 1.2 (doc/plan.rst, Units) | final-3e7ab74; trial-10; units-3705652 |
+| memories | nine 1024x64 SRAMs | nine, placed as planned | final-3e7ab74 |
+| throughput | 4,096-position shot in at most 4,112 cycles | 4,096 cycles | bench `test=workload`, final-3e7ab74 |
+| state-write latency | at most 12 cycles | 10 cycles | bench, final-3e7ab74 |
+| utilization | 53% | 52.24% (772,434 um2 of cells, 13,951 um2 of them spares, and 2,375,515 um2 of SRAM); 52.32% in release 1.2, 52.08% in release 1.1 and 53.43% in release 1.0 | `make check-final`, final-3e7ab74 |
 | outline | 1.5:1, long side east-west, fixed at RTL freeze | 3,007.68 x 2,003.40 um core, 1.5013:1; die area a locked goal | `make check-final`, sign-off goals |
-| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-69f1012 |
-| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the patched netlist; the 68 unused spare flops are outside the chains | `make scan-shift-sim`, final-0758c79 |
-| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the patched netlist | `make reset-x-sim`, final-0758c79 |
-| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-0758c79 |
-| cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database, none among the spares | `make check-final`, final-69f1012 |
-| hold buffers | under 8% of cell area | 1,103 buffers, 1.04% (none at SRAM inputs) | `make check-final`, final-69f1012 |
-| clock gating | throughout | 5,604 of 5,979 flops (93.7%) behind a clock gate; the other 375 listed with reasons in scripts/clock_gating.txt | `make check-final`, final-69f1012 |
-| clock tree | gated branches balanced | designed clk_core tree, buffers sized by load; mean arrival 2.723 ns at slow and 1.149 ns at fast; spread 0.429 and 0.189 ns (bound 0.485 ns, 5% of the period); clk_link 0.069 and 0.033 ns | `make check-final`, final-69f1012 |
-| SRAM clock lead | at least 0.8 ns at slow | 1.293 ns at slow, 0.474 ns at fast on the flops' mean | `make check-final`, final-69f1012 |
-| transition, fanout | 1.5 ns, 20 (8 in Liberty) | met (sign-off electrical 19 of 19) | final-0758c79 |
-| clock-pin slew | 150 ps at typical (sign-off) | 91 ps (sign-off clocks 16 of 16) | final-0758c79 |
-| static IR drop | within 3% per rail | 0.065% on the worse rail (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-0758c79 |
-| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck, the extra rules included; the kit's density rules are left to the chip's fill (see Open) | final-0758c79 |
-| testbench | self-checking, from the specification | 12 of 12 runs on the RTL of release 1.3; gatesim 24 of 24 on the resynthesized and the patched netlist from random starts; the run to the header count's wrap passes (`make bench-wrap`, outside sign-off) | final-0758c79 |
-| coverage | 90% lines and branches | 100% lines, 99.59% branches | final-0758c79 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-0758c79 |
-| power (goal of release 1.1) | at most 42.0 mW on the sustained workload | 36.8 mW | final-0758c79 |
-| clock power (goal of release 1.1) | clock buffers and gates at most 10.0 mW | 6.21 mW | final-0758c79 |
-| timing margin (goal of release 1.1) | worst setup at least +0.40 ns, worst hold at least +0.05 ns | +0.616 and +0.068 ns | final-0758c79 |
-| spare cells (release 1.2) | every register within reach of a cluster of every kind, 1 to 2% of cell area, no excluded cell | 34 clusters of 25 spares and 7 ties; every flop within 500 um of a complete cluster (worst 324.5 um); 1.85% of cell area; no excluded or drive-1 clock cell | `make check-spares`, final-69f1012 |
-| metal-only ECO (release 1.2) | the rehearsed database passes frozen (base layers), equiv, routing, antenna, DRC, LVS and slack | passes those and electrical and clocks (9 of 9 checks); 3 spares of one cluster, 9 nets routed again, base layers and TopVia1 and above unchanged; setup +0.616 ns and hold +0.068 ns before and after (runs/eco_rehearsal.rst) | eco-rehearsal |
-| release 1.3 in metal (change request) | every sign-off check passes, frozen among them, on release 1.2's base layers; Via4 and above unchanged if it can be | SIGNOFF PASS, 30 passed: frozen 11 of 11 with cells added, removed, resized and moved all 0 and 2 nets rerouted; equiv against the resynthesized rtl/, rtl against rtl/; no spare used; Metal1 (two via pads) to Metal4 and Via1 to Via3 changed, Via4, Metal5 and TopVia1 and above unchanged (runs/eco_marker.rst) | final-0758c79, eco-marker |
+| pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-3e7ab74 |
+| scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist; the 66 unused spare flops are outside the chains | `make scan-shift-sim`, final-3e7ab74 |
+| reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-3e7ab74 |
+| link reset (release 1.4) | after a link reset the next burst is written whole from word 0 and no stale word leaves; flag 3 is set whenever a burst is lost | bench `test=rst_link` (resets swept around a burst's first write, a waiting last beat, resets just after a core reset); timed simulation of the routed netlist with the fall of `rst_link_n` stepped across a clk_core period in 50 ps steps: @@TIMED@@; `make reset-paths`: the assertion's paths met at slow and fast (worst +0.212 ns, hold at fast); FIFO model with the reset's steps and the output register (runs/link_reset.rst) | final-3e7ab74, timed-3e7ab74 |
+| stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-3e7ab74 |
+| cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database, none among the spares | `make check-final`, final-3e7ab74 |
+| hold buffers | under 8% of cell area | 474 buffers, 0.45% (none at SRAM inputs) | `make check-final`, final-3e7ab74 |
+| clock gating | throughout | 5,599 of 5,978 flops (93.7%) behind a clock gate; the other 379 listed with reasons in scripts/clock_gating.txt | `make check-final`, final-3e7ab74 |
+| clock tree | gated branches balanced | designed clk_core tree, buffers sized by load; mean arrival 2.618 ns at slow and 1.112 ns at fast; spread 0.437 and 0.245 ns (bound 0.485 ns, 5% of the period); clk_link 0.067 and 0.036 ns | `make check-final`, final-3e7ab74 |
+| SRAM clock lead | at least 0.8 ns at slow | 1.214 ns at slow, 0.445 ns at fast on the flops' mean | `make check-final`, final-3e7ab74 |
+| transition, capacitance, fanout | 1.5 ns, Liberty's limits, 20 (8 in Liberty) | met (sign-off electrical 19 of 19); two SRAM outputs near their 64 fF limit are buffered | final-3e7ab74 |
+| clock-pin slew | 150 ps at typical (sign-off) | 91 ps (sign-off clocks 16 of 16) | final-3e7ab74 |
+| static IR drop | within 3% per rail | 0.059% on the worse rail (sign-off ir 2 of 2); feed points at the chip's assumed TopMetal2 straps | final-3e7ab74 |
+| DRC, LVS | kit decks, no waiver | LVS passes (10 of 10); DRC passes with no marker in any deck, the extra rules included; the kit's density rules are left to the chip's fill (see Open) | final-3e7ab74 |
+| testbench | self-checking, from the specification | 12 of 12 runs on rtl/; gatesim 24 of 24 on the synthesized and the final netlist from random starts; the run to the header count's wrap passes (`make bench-wrap`, outside sign-off) | final-3e7ab74 |
+| coverage | 90% lines and branches | 100% lines, 99.60% branches | final-3e7ab74 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | final-3e7ab74 |
+| power (goal of release 1.1) | at most 42.0 mW on the sustained workload | 36.89 mW | final-3e7ab74 |
+| clock power (goal of release 1.1) | clock buffers and gates at most 10.0 mW | 6.19 mW | final-3e7ab74 |
+| timing margin (goal of release 1.1) | worst setup at least +0.40 ns, worst hold at least +0.05 ns | +0.450 and +0.067 ns | final-3e7ab74 |
+| spare cells (release 1.2) | every register within reach of a cluster of every kind, 1 to 2% of cell area, no excluded cell | 33 clusters of 25 spares and 7 ties; every flop within 500 um of two or more complete clusters (worst nearest 313.5 um); 1.81% of cell area; no excluded or drive-1 clock cell | `make check-spares`, final-3e7ab74 |
 
 ## Releases
+
+### Release 1.4
+
+Release 1.4 is commit 3e7ab74. It mends the link-reset path on the core side of the output FIFO and is a new layout from rtl/, with the outline, floorplan, pins, grid, clock plan, spare plan and flow of release 1.2.
+
+- At the ports: the core side's copy of `rst_link_n` is asserted on clk_core edges, so the core side writes for the last time on the fourth clk_core edge after the pin falls; every burst of which a word was written by then is lost, the next burst is written whole from word 0, and flag 3 is set on the sixth clk_core edge after the fall (the seventh if the synchronizer takes it one edge late) whenever a burst is lost, also when its last beat waited for `m_axis_tready` (doc/interface.rst, Resets and Status; doc/plan.rst, Resets and Asynchronous FIFO).
+- RTL: `u_rst_sync_fifo` asserts through its flops (rtl/beardfish_dec.sv); `loss_set` takes the fill from the cycle before the copy's first stage took the fall and is also set when a begun burst is dropped (rtl/dec_out.sv); the count of words that crosses back to the core side steps when a beat is transferred or a word discarded, not when a beat is loaded (rtl/dec_afifo.sv). The review table has the cases (doc/design_review.rst, L1 to L8, M3).
+- Checks: `test=rst_link` sweeps link resets around a burst's first write and covers a waiting last beat and resets just after a core reset (23 errors on release 1.3's RTL); `make timed-link-reset-sim` steps the fall of `rst_link_n` across one clk_core period on the routed netlist with its delays (@@TIMEDSHORT@@); `make reset-paths` times the reset assertion through the clear arcs, which sign-off leaves off (it fails on release 1.3's database); the FIFO model takes the reset in the RTL's steps with the output register, and `make test-model` shows two variants of the old RTL failing (runs/link_reset.rst).
+- Layout: the repair now buffers every SRAM output whose extracted load exceeds 95% of its 64 fF limit (two outputs of `u_cmp_ram1`), after the first run failed sign-off electrical on one at 64.26 fF. The sign-off configuration reads the repaired database without a [frozen] table.
+- Metal-only ECO scripts and patches that release 1.4 does not need stay in the tree as they ran, outside the build and CI, and run at commit 45f9809: eco/marker, eco/rehearsal, eco/release_1.2, flow/eco_metal.tcl, scripts/eco_masks.py, signoff/beardfish_dec_eco_rehearsal.toml and the make targets `base-rtl`, `check-base`, `eco-rtl`, `eco-synth` and `eco-metal`. The spare clusters stay in the build (33 in release 1.4).
+- Against release 1.3: setup +0.450 ns (+0.616), hold +0.067 ns (+0.068), power 36.89 mW (36.81), clock 6.19 mW (6.21), hold buffers 474 and 0.45% (1,103 and 1.04%), utilization 52.24% (52.32%), spread 0.437 ns (0.429), SRAM lead 1.214 ns at slow (1.293).
+- Runs: @@RUNS@@
+- Closed: @@CLOSED@@
+- Open: as listed under Open below.
 
 ### Release 1.3
 
@@ -101,35 +112,39 @@ Release 1.0 stays buildable from commit e5f1b7a; its records stay in runs/.
 ## Closed and open
 
 Closed:
-- The specification (doc/plan.rst) with its RTL freeze, frozen outline, cell counts by unit, the designed clock tree and the spare cells, the interface (doc/interface.rst), the review table (doc/design_review.rst, with the reviews of the clock plan, of the load-sized tree and of the spare plan) and the integration notes (doc/integration.rst, with what a metal-only fix can do).
-- Full-size RTL with N_LANES = 9, frozen at dfbf4fe for the base layers, with revision 1.3 in rtl/; a bit-exact reference model and an independent self-checking testbench of 12 runs, plus the run to the header count's wrap (`make bench-wrap`); Rumur models of the corner-turn release and the FIFO restart (`make model`). The lock holds the limits alone while the function changes.
-- The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, spare clusters, a designed clk_core tree (trunk from the pin, 23 clock-gate copies, 35 regional taps, the tree builder only below them, an early SRAM leaf from the trunk, buffers sized by load and feeders counted from timing), routing, fill, and a routed-database repair (`make eco`) in two sessions that reads the sign-off extraction corners and the kit's own cell Liberty, copies clock drivers over the fanout limit, buffers overloaded SRAM outputs, balances early clock branches and repairs slew, fanout, hold and setup.
-- Spare cells and metal-only ECOs: 34 clusters in the base layers and their own check (`make check-spares`, against the patch's list of used spares), the ECO stage (`make eco-synth`, `make eco-metal`), which holds every untouched wire to the base, and the [frozen] sign-off of release 1.3 (runs/eco_marker.rst). The rehearsal of release 1.2 (eco/rehearsal) is kept and still builds on the rebuilt base (runs/eco_rehearsal.rst).
-- Clock power by tree part, at any stage (`make clock-power`, runs/power_ca6cca3.rst); at the clock-tree stage it comes within 1.3% of the routed figure.
-- Flow against sign-off: the flow gives sign-off's setup to the picosecond and the worst hold within 4 ps on releases 1.0 and 1.1 (runs final-ca6cca3 and final-f8ab5f1); on the spare database the flow's final report reads 32 ps less setup than sign-off.
+- The specification (doc/plan.rst) with its RTL freeze, frozen outline, cell counts by unit, the designed clock tree, the spare cells and the reset timing, the interface (doc/interface.rst), the review table (doc/design_review.rst, with the reviews of the clock plan, of the load-sized tree, of the spare plan, of the start-up marker and of the link reset) and the integration notes (doc/integration.rst).
+- Full-size RTL with N_LANES = 9, frozen at dfbf4fe, with revisions 1.3 and 1.4 in rtl/; a bit-exact reference model and an independent self-checking testbench of 12 runs, plus the run to the header count's wrap (`make bench-wrap`); Rumur models of the corner-turn release and the FIFO restart with both resets (`make model`), and faulty variants that must fail (`make test-model`). The lock holds the limits alone.
+- The flow to GDS: cell list, synthesis, scan replacement and stitching, floorplan, power grid, placement, spare clusters, a designed clk_core tree (trunk from the pin, clock-gate copies, regional taps, the tree builder only below them, an early SRAM leaf from the trunk, buffers sized by load and feeders counted from timing), routing, fill, and a routed-database repair (`make eco`) in two sessions that reads the sign-off extraction corners and the kit's own cell Liberty, copies clock drivers over the fanout limit, buffers SRAM outputs near their load limit, balances early clock branches and repairs slew, fanout, hold and setup.
+- Reset assertion: sign-off times the release of each reset; `make reset-paths` times what the assertion of the core reset and of the core copy of the link reset does downstream, with the clear arcs that sign-off leaves off.
+- Spare cells: 33 clusters in the release 1.4 database and their own check (`make check-spares`). The metal-only ECO stage, the [frozen] sign-off of release 1.3 and the rehearsal run at commit 45f9809 (runs/eco_marker.rst, runs/eco_rehearsal.rst).
+- Clock power by tree part, at any stage (`make clock-power`, runs/power_ca6cca3.rst).
 - The hand-off views (`make views`: database, GDS, netlist, abstract, SPEF, SDC by mode and corner, Liberty at slow, typical and fast, hand-off report) and their checks (`make check-views`, `make test-views`, runs/views_3705652.rst).
 - A stopped `make signoff` ends every process that it started, and a new one refuses to start while an earlier run still works in the checkout (runs/stop_signoff.rst).
-- Releases 1.0, 1.1, 1.2 and 1.3 (above).
+- Releases 1.0 to 1.4 (above).
 - Crossing bound: paths into every synchronizer are bounded at half a core period, so the bits of a Gray count arrive within half a period of each other (design review K5).
 
 Open:
-- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. They fail on the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (release 1.0: run density-ca6cca3; release 1.2: run density-69f1012, runs/density_69f1012.rst). They are left to the chip's fill step (doc/integration.rst).
-- Sign-off and the flow read the platform's cell Liberty (revision 0.1.3); the kit ships revision 0.1.4, whose tables differ for 81 cells. The repair times both, and `make check-views` reports the block against the kit's revision, but sign-off times only the platform's revision, and the hand-off names it.
+- The kit's density rules are not part of the sign-off run, and the GDS carries no density fill. They fail on the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 and on the 800 um windows of Metal1 to Metal5, with no layer over its maximum (release 1.0: run density-ca6cca3; release 1.2: run density-69f1012, runs/density_69f1012.rst; not run on release 1.4). They are left to the chip's fill step (doc/integration.rst).
+- Sign-off and the flow read the platform's cell Liberty (revision 0.1.3); the kit ships revision 0.1.4, whose tables differ for 81 cells. The repair times both, and `make check-views` reports the block against the kit's revision (+0.210 ns of setup at slow and +0.030 ns of hold at fast on release 1.4), but sign-off times only the platform's revision, and the hand-off names it.
 - Two mutants survive: the first stage of `u_out.u_sync_link_reset` without reset, which differs only in the first cycle after a core reset, when the FIFO write and drop are both masked; and `u_cic.ram_read` without reset, which adds one SRAM read in the first cycle of a core reset whose data is never captured. Neither changes a port under any legal input.
-- 190 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
-- The [frozen] layers list of sign-off names the masks that must stay unchanged, so the configurations list Via4 and above (release 1.3) or TopVia1 and above (the rehearsal) rather than the masks allowed to change.
+- 194 control flops (counters, pointers, flags) hold under an enable multiplexer instead of a clock gate; they are listed with that reason.
+- Sign-off leaves the arcs through a flop's clear pin off and does not judge reset-domain crossings, so the reset assertion rests on the project's own `make reset-paths` and on the timed simulation; no pending row stands for it, because no sign-off check fails.
+- The metal-only ECO stage is not part of release 1.4's build: a metal fix of release 1.4 needs the targets of commit 45f9809 brought to its database first.
 
 Weaknesses:
-- The tree alone still misses the spread bound on routed wires: before the balance, r12's flops spanned 0.55 ns of late arrival at slow, and six balance buffers brought the spread to 0.438 ns (0.429 ns with the spares). The feeders are legalized after they are timed, which made some taps up to 0.14 ns later than their target on tree-4f.
-- Hold at fast is +0.068 ns, 18 ps above the goal of release 1.1.
-- The clock pin slew at typical is 91 ps against 47 ps in release 1.0; the sizing leaves about a third of the 150 ps limit for routed wires.
-- The clock estimate at the clock-tree stage takes the platform's layer values at every corner, and `make clock-power` reuses the activity of the last sign-off run, so a new tree is judged with the released netlist's gate enable rates.
-- Spares: 6 flops have only one complete cluster within 500 um. The reach is Manhattan and does not see the SRAM rows, and a cone with less than about 1 ns of slack reaches only 76 to 236 um (design review S3, S4, S7).
-- Metal-only ECOs: the router routes each touched net whole, so Metal5 and Via4 change when a touched net had a Metal5 run (the rehearsal changed nine masks; release 1.3's two nets had none). The stage takes the non-default rules off the untouched nets while it routes and puts their base wires back afterwards, because the router rewrites them on the default rule. A used spare flop stays outside the scan chains unless the patch threads it in. The rehearsal's flop took its register's own clock leaf, driven 128 um away, because no leaf with room lay within 100 um, and its check-final fails the gating item on that flop, which scripts/clock_gating.txt does not list.
-- Release 1.3: the signed-off testbench runs never reach the header count's wrap at 32,768, which only `make bench-wrap` (about 80 s of simulation, outside sign-off's bench) checks, so a marker fault that shows only after the wrap passes the bench. A core reset during row 15 of frame 0, which lets part of frame 0 leave, is covered by the design review's own harness (H2) and by no named bench case. Sign-off's rtl check rests the always-zero register `u_ctrn.g_shot[1].shot[15]` on random runs that never reach frame 1; equiv proves it.
+- Setup at slow is +0.450 ns, 50 ps above the goal of release 1.1 (release 1.2's placement gave +0.616 ns), and hold at fast +0.067 ns, 17 ps above it.
+- The tree alone still misses the spread bound on routed wires and the repair balances early branches; the feeders are legalized after they are timed. The spread is 0.437 ns of 0.485.
+- The clock pin slew at typical is 91 ps against 47 ps in release 1.0; the sizing leaves part of the 150 ps limit for routed wires.
+- The clock estimate at the clock-tree stage takes the platform's layer values at every corner, and `make clock-power` reuses the activity of the last sign-off run.
+- Spares: the reach is Manhattan and does not see the SRAM rows, and a cone with less than about 1 ns of slack reaches only 76 to 236 um (design review S3, S4, S7).
+- The output-loss flag is judged from the core side's view of the link side, which lags by two or three clk_core cycles, so a burst whose last beat left within that time before a link reset also sets flag 3; a link reset that the core side takes on the first two clk_core edges after `rst_core_n` rises leaves the flag clear even when it costs the burst that the link side was finishing (design review L5).
+- The bench infers a burst's first-write cycle from port timing in the new sweep, runs zero-delay only (the case in which the synchronizer takes the fall one edge late is not exercised), and runs one seed a test. Its twelve runs took 37 to 47 s in all on a loaded machine, over the 40 s at which sign-off notes that gatesim and mutants slow down.
+- @@TIMEDWEAK@@
+- The FIFO model steps atomically, so it cannot show that the finished-word count steps at most once a cycle (the RTL's assertions and the bench do), and it reduces the flag's sampling cycle to a sample at the pin's fall.
+- The signed-off bench runs never reach the header count's wrap at 32,768, which only `make bench-wrap` checks; a core reset during row 15 of frame 0 is covered by the release 1.3 review's harness (H2) and by no named bench case; sign-off's rtl check rests the always-zero register `u_ctrn.g_shot[1].shot[15]` on random runs that never reach frame 1, and equiv proves it.
 - `make signoff`'s guard cannot end a run whose wrapper and watchman both get SIGKILL, and finds only processes that carry its marker or name the checkout; the next start then refuses.
-- Utilization is 52.32% in the frozen outline, inside the project's 53 +/- 1% but below the plan.
-- The fast-corner SRAM lead on the flops' mean is 0.474 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
+- Utilization is 52.24% in the frozen outline, inside the project's 53 +/- 1% but below the plan.
+- The fast-corner SRAM lead on the flops' mean is 0.445 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
 
 ## Use
 
@@ -140,10 +155,10 @@ The test command is `make ci`.
 It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check, and ends with a pass and fail count.
 CI runs it through `.ci/run`.
 
-`make signoff` rebuilds everything from a clean checkout: the base layers of release 1.2 to GDS from release 1.2's RTL (synthesis to routing with the spares, then `make eco`), checks that database against release 1.2's SHA-256 (`make check-base`) and stops if it differs, applies the release's metal patch (`make eco-synth eco-metal`, ECO = marker), runs the whole `signoff run signoff/beardfish_dec.toml` on the patched database, then the project's own checks and tests, and writes the hand-off views.
+`make signoff` rebuilds everything from a clean checkout: synthesis to the routed GDS with the spares, then `make eco`, then the whole `signoff run signoff/beardfish_dec.toml` (with `SIGNOFF_ARGS=--record` it also writes runs/signoff.csv), then the project's own checks and tests, and the hand-off views.
 It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start while processes of an earlier run still work in the checkout (start it from outside the checkout's folder, or the shell that starts it counts as one).
-For release 1.3 it took 1 h 57 min on this machine from a clean clone on eight threads: 28 min for release 1.2's base to the routed GDS, 23 min for the two repair rounds and the base check, 8 min for the patch, 45 min for the whole sign-off run and 13 min for the project's checks, the wrap run and the views (release 1.2: 2 h 15 min beside other runs).
-The flow builds the variants base and eco (release 1.2's database) and the patch builds marker_synth and marker in build/flow; the sign-off configuration reads marker, marker_synth and, for [frozen], eco, and `-D base=NAME -D patched=NAME -D synth=NAME` makes it read others, as `make FLOW_VARIANT=NAME`, `make eco FINAL_VARIANT=NAME` and `make eco-metal ECO_BASE=...` build them.
+For release 1.4 it took @@DURATION@@ on this machine from a clean clone on eight threads, beside other runs (runs/release_1.4.rst).
+The flow builds the variants base and eco in build/flow, and the sign-off configuration reads them; `-D flow=NAME -D final=NAME` makes it read others, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
 |---|---|
@@ -152,15 +167,15 @@ The flow builds the variants base and eco (release 1.2's database) and the patch
 | `make views`, `check-views`, `test-views` | the hand-off views in build/views, their checks against sign-off and the database, and the checks on bad inputs |
 | `make unit-count` | cells by unit, from the flow's synthesis with the hierarchy kept |
 | `make check-final` | excluded cells, hold-buffer share, outline, clock gating, skew, SRAM clock lead and spare cells on the final database |
-| `make check-spares` | the spare cells alone: mix, ties, open outputs, reach, placement, cell list and the patch's list of used spares (`SPARES_USED`), on any database (`FINAL_ODB`, `FINAL_SDC`) |
-| `make base-rtl`, `make check-base` | release 1.2's RTL restored from rtl/ in build/base_rtl and checked by SHA-256, and the ECO's base database checked against release 1.2's |
-| `make eco-synth ECO=NAME`, `make eco-metal ECO=NAME` | a metal-only ECO (default: marker, release 1.3): synthesis of release 1.2's RTL with eco/NAME/rtl.patch, and the patch eco/NAME/patch.tcl applied to release 1.2's database (`ECO_BASE`), as variant NAME with its GDS and the list of changed masks |
+| `make check-spares` | the spare cells alone: mix, ties, open outputs, reach, placement, cell list and the list of used spares (`SPARES_USED`, flow/spares_used.txt), on any database (`FINAL_ODB`, `FINAL_SDC`) |
+| `make reset-paths` | the reset assertion through the clear arcs, at slow and fast, on the final database (`RESET_ODB`) |
+| `make timed-link-reset-sim` | @@TIMEDUSE@@ |
 | `make bench-wrap` | the testbench's run to the header count's wrap at 32,768 (`WRAP_RTL` reads another copy of the RTL) |
 | `make clock-power` | power at typical by clock tree part, on any stage's database (`POWER_ODB`, `POWER_SPEF`), with the last sign-off run's activity |
 | `make scan-shift-sim`, `make reset-x-sim` | scan flush through every chain, and the four-state reset simulation |
 | `make check-floorplan` | the placed database against the floorplan and scan targets |
 | `make power-sources` | the drop analysis's feed points from the final database |
 | `make report-place-timing` | slow and fast timing of the placed database with estimated wires |
-| `make model` | the Rumur protocol models |
+| `make model`, `make test-model` | the Rumur protocol models, and their faulty variants, which must fail |
 
 `build/` may be a link to a folder elsewhere, and every result rebuilds from the committed files.
