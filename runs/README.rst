@@ -511,8 +511,59 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers
      - 776,777
      - release_1.3.rst
+   * - rebuild-45f9809
+     - 45f9809 (release 1.3), clean clone beside the project, flow and ECO steps of ``make signoff``
+     - release 1.2's base rebuilt (check-base passed) and the marker patch applied: patched database equal to release 1.3's by SHA-256 (49b91954...); the faulty database of the timed simulation
+     - +0.616 (release 1.3)
+     - 0.00
+     - +0.068
+     - 0
+     - as release 1.3
+     - 776,777
+     - link_reset.rst
+   * - flow-c678145
+     - c678145 (core copy asserted on clk_core edges, drop sets flag 3)
+     - stopped in detailed routing for the fix of a82ea3d
+     - -0.05 (global route, flow)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+     - link_reset.rst
+   * - main-a82ea3d
+     - a82ea3d (finished-word count), main checkout, synthesis to the repaired database (74 min), then sign-off without lock, bench, coverage, mutants, gatesim and DRC
+     - electrical failed: ``u_cmp_ram1`` A_DOUT[13] at 64.26 fF of 64; every other check that ran passed
+     - +0.450
+     - 0.00
+     - +0.067
+     - 0
+     - not run
+     - 772,394
+     - link_reset.rst
+   * - final-dc42228
+     - dc42228 (SRAM outputs checked in both repair rounds), clean clone, ``make signoff``
+     - stopped in the second repair round, which again buffered no SRAM output
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - link_reset.rst
+   * - main-3e7ab74
+     - 3e7ab74 (SRAM outputs over 60.8 fF buffered), main checkout, ``make eco`` on the database of main-a82ea3d, then every sign-off check but DRC
+     - 28 passed, electrical 19 of 19 (two SRAM outputs buffered); check-final 27 of 27, reset-paths, views and check-views passed
+     - +0.450
+     - 0.00
+     - +0.067
+     - 0
+     - not run
+     - 772,434
+     - link_reset.rst
+@@FINALROWS@@
 
-runs/signoff.csv holds the figures of the release 1.3 database, written by the whole run final-0758c79 (``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``).
-Before it, the file held those of release 1.2, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record`` with the configuration of that release).
+runs/signoff.csv holds the figures of the release 1.4 database, written by the whole run final-3e7ab74 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone).
+Before it, the file held those of release 1.3, written by the whole run final-0758c79 (``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``), and before that those of release 1.2, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record`` with the configuration of that release).
 Release 1.1's record is that of commit aec9214, and release 1.0's that of commit e5f1b7a.
-runs/final.png shows the routed layout of the release 1.2 database (drawn from the GDS of run final-69f1012), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).
+runs/final.png shows the routed layout of the release 1.4 database (drawn from the GDS of run final-3e7ab74 with scripts/layout_image.py), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).
