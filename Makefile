@@ -206,6 +206,16 @@ reset-paths:
 		test $$status -eq 0 && grep -q "^reset_paths: $$corner passed" build/reset_paths/$$corner.log || exit 1; \
 	done
 
+# Timed simulation of the routed database across the fall of rst_link_n at the slow corner: the SDF is
+# written from the database, and the pin falls at every 50 ps of one clk_core period while the output
+# FIFO is full and the core side waits on a burst's last word. It takes 30 to 60 minutes with six jobs, so it runs
+# outside make signoff. Shown to fail on release 1.3's database (45f9809) at 7.400 ns, where a burst
+# that had not begun is dropped.
+TIMED_RESULTS ?= $(RELEASE_RESULTS)
+.PHONY: link-reset-timed
+link-reset-timed:
+	sh scripts/link_reset_timed_sim.sh --out build/netsim/link_reset_timed $(TIMED_RESULTS)
+
 # Power by clock tree part at typical, with the activity of the last sign-off run. POWER_ODB may be any
 # stage's database; without POWER_SPEF the wires are estimated from placement.
 POWER_ODB ?= $(FINAL_ODB)

@@ -447,7 +447,7 @@ The FIFO model was brought to the reset's new steps and the output register at t
      - The core copy of ``rst_link_n`` was asserted asynchronously and cleared the FIFO's core-side pointers and tokens at any phase of clk_core, and through logic alone they drive the write enable, the drop and the burst handshake that ``u_out.word_index`` and ``u_ctrn.burst_valid`` sample, which only the core reset clears. With the output stalled (burst A published, 16 words of burst B written, write index 16) a link reset could clear ``burst_valid`` and leave the index at 16, and the next burst was then written from word 16 and sent with 16 stale words and a stale channel, or dropped before it began.
      - high
      - The core copy is asserted through its two clk_core flops, so its clears leave a clk_core edge.
-     - timed simulation of the routed netlist (``make timed-link-reset-sim``); ``make reset-paths``; tests/cases/model/fifo_clear_in_write.m (``make test-model``)
+     - timed simulation of the routed netlist (``make link-reset-timed``); ``make reset-paths``; tests/cases/model/fifo_clear_in_write.m (``make test-model``)
    * - L2
      - With the FIFO empty and the link ready, a link reset one or two cycles before a burst's first write let the core side write two words into the cleared FIFO and then drop the burst, while the flag was judged only from the fill before the copy, so the burst was lost with flag 3 low.
      - medium

@@ -43,9 +43,9 @@ Each new check fails on it or on its RTL:
    * - ``make test-model`` (variants of the old RTL)
      - both variants give counterexamples
      - model/fifo.m: no error found
-   * - timed simulation of the routed netlist
-     - see below
-     - see below
+   * - timed simulation of the routed netlist (``make link-reset-timed``)
+     - fails at 7.400 ns of 195 offsets
+     - passes at all 195 offsets
 
 From the bench log on the RTL of 45f9809 (``+test=rst_link +seed=7``):
 
@@ -94,6 +94,51 @@ On release 1.4's database ``make reset-paths`` gives, at slow and fast:
    reset_paths: slow passed
    reset_paths: core copy of rst_link_n hold worst +0.212 ns at u_out.u_afifo.g_entry[3].entry[7]$_DFF_P_/SCD, 103 endpoints
    reset_paths: fast passed
+
+Timed simulation
+----------------
+
+``make link-reset-timed`` writes an SDF at the slow corner from the routed database (OpenSTA, with the clear arcs on, since they would otherwise be written as zero), simulates the netlist in Icarus with the kit's cell models at 1 ps precision and the SRAM's read delay taken from the SDF, and checks four delay probes against the SDF.
+With P = 256 and one tap, channel c settles at 200c - 6400, so every channel's samples are known.
+For each offset the output is stalled with the FIFO full and the core side waiting on a burst's last word (``word_index`` 16, ``burst_valid`` 1, probed in the netlist), and ``rst_link_n`` falls at that offset after a clk_core edge for four clk_link cycles.
+The next burst must be the one after the two that the reset costs, whole from its header, with its channel's samples, and traffic must go on with flag 3 set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - database
+     - offsets
+     - result
+     - wall time
+   * - timed-45f9809
+     - release 1.3 (rebuild-45f9809)
+     - 195, 0 to 9.700 ns in 50 ps
+     - FAIL at 7.400 ns
+     - 4,248 s, two jobs
+   * - timed-45f9809-fine
+     - release 1.3
+     - 41, 7.300 to 7.500 ns in 5 ps
+     - FAIL at 7.300 and 7.365 to 7.410 ns
+     - 2,092 s, two jobs
+   * - timed-3e7ab74
+     - release 1.4 (main-3e7ab74, equal to final-3e7ab74's by SHA-256)
+     - 195, 0 to 9.700 ns in 50 ps
+     - PASS, 195 of 195
+     - 3,406 s, four jobs
+
+On release 1.3 the failing trial shows steps 4 and 5 of the fault: the clear reaches ``burst_valid`` before an edge and ``word_index`` after it, and the next burst then arrives while the synchronized copy is low and is dropped before it begins.
+
+.. code-block:: text
+
+   1278126.156 ns  rst_link_n 0  word_index 16, burst_valid 0  fifo_live 1
+   1278203.820 ns  rst_link_n 1  word_index 16, burst_valid 1  fifo_live 0
+   1278213.528 ns  rst_link_n 1  word_index 0,  burst_valid 0  fifo_live 0
+   FAIL next burst channel 27 (channel 26 comes next)
+
+No trial showed the other outcome, a burst written from word 16 with stale words.
+On release 1.4 the same endpoints are reached only from the copy's second stage, an ordinary clk_core path with 3.44 ns of setup slack at slow.
+The simulation has no timing checks, so metastability is not modelled and each flop takes D at its clock edge, it runs the slow corner without the derate, and its 50 ps step is as wide as the window that it found on release 1.3.
 
 Layout runs
 -----------

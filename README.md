@@ -28,7 +28,7 @@ Timing is sign-off's, with parasitics extracted from the routed database (capaci
 | pin sides, macro orientation, keep-outs, routing layers | as planned | 114 of 114 floorplan items | `make check-floorplan`, final-3e7ab74 |
 | scan | eight chains within 10% | 747 or 748 flops a chain; a pattern flushed intact through all eight chains of the final netlist; the 66 unused spare flops are outside the chains | `make scan-shift-sim`, final-3e7ab74 |
 | reset | no control output unknown after reset | no unknown control output in a four-state simulation of the RTL and of the final netlist | `make reset-x-sim`, final-3e7ab74 |
-| link reset (release 1.4) | after a link reset the next burst is written whole from word 0 and no stale word leaves; flag 3 is set whenever a burst is lost | bench `test=rst_link` (resets swept around a burst's first write, a waiting last beat, resets just after a core reset); timed simulation of the routed netlist with the fall of `rst_link_n` stepped across a clk_core period in 50 ps steps: @@TIMED@@; `make reset-paths`: the assertion's paths met at slow and fast (worst +0.212 ns, hold at fast); FIFO model with the reset's steps and the output register (runs/link_reset.rst) | final-3e7ab74, timed-3e7ab74 |
+| link reset (release 1.4) | after a link reset the next burst is written whole from word 0 and no stale word leaves; flag 3 is set whenever a burst is lost | bench `test=rst_link` (resets swept around a burst's first write, a waiting last beat, resets just after a core reset); timed simulation of the routed netlist with the fall of `rst_link_n` stepped across a clk_core period in 50 ps steps: the next burst whole from word 0 and no stale word at all 195 offsets, where release 1.3's netlist dropped a burst that had not begun at 7.400 ns (run timed-3e7ab74, outside `make signoff`); `make reset-paths`: the assertion's paths met at slow and fast (worst +0.212 ns, hold at fast); FIFO model with the reset's steps and the output register (runs/link_reset.rst) | final-3e7ab74, timed-3e7ab74 |
 | stream budgets | 6.3 ns and 7.2 ns | in the SDC, sign-off sdc 23 of 23 | final-3e7ab74 |
 | cell list | no excluded cell, no drive-1 buffer or inverter on a clock net | none in the final database, none among the spares | `make check-final`, final-3e7ab74 |
 | hold buffers | under 8% of cell area | 474 buffers, 0.45% (none at SRAM inputs) | `make check-final`, final-3e7ab74 |
@@ -55,7 +55,7 @@ Release 1.4 is commit 3e7ab74. It mends the link-reset path on the core side of 
 
 - At the ports: the core side's copy of `rst_link_n` is asserted on clk_core edges, so the core side writes for the last time on the fourth clk_core edge after the pin falls; every burst of which a word was written by then is lost, the next burst is written whole from word 0, and flag 3 is set on the sixth clk_core edge after the fall (the seventh if the synchronizer takes it one edge late) whenever a burst is lost, also when its last beat waited for `m_axis_tready` (doc/interface.rst, Resets and Status; doc/plan.rst, Resets and Asynchronous FIFO).
 - RTL: `u_rst_sync_fifo` asserts through its flops (rtl/beardfish_dec.sv); `loss_set` takes the fill from the cycle before the copy's first stage took the fall and is also set when a begun burst is dropped (rtl/dec_out.sv); the count of words that crosses back to the core side steps when a beat is transferred or a word discarded, not when a beat is loaded (rtl/dec_afifo.sv). The review table has the cases (doc/design_review.rst, L1 to L8, M3).
-- Checks: `test=rst_link` sweeps link resets around a burst's first write and covers a waiting last beat and resets just after a core reset (23 errors on release 1.3's RTL); `make timed-link-reset-sim` steps the fall of `rst_link_n` across one clk_core period on the routed netlist with its delays (@@TIMEDSHORT@@); `make reset-paths` times the reset assertion through the clear arcs, which sign-off leaves off (it fails on release 1.3's database); the FIFO model takes the reset in the RTL's steps with the output register, and `make test-model` shows two variants of the old RTL failing (runs/link_reset.rst).
+- Checks: `test=rst_link` sweeps link resets around a burst's first write and covers a waiting last beat and resets just after a core reset (23 errors on release 1.3's RTL); `make link-reset-timed` steps the fall of `rst_link_n` across one clk_core period on the routed netlist with its delays (195 offsets in 50 ps steps at the slow corner pass on release 1.4; release 1.3's netlist fails at 7.400 ns, inside a window of about 50 ps that a 5 ps sweep put at 7.365 to 7.410 ns); `make reset-paths` times the reset assertion through the clear arcs, which sign-off leaves off (it fails on release 1.3's database); the FIFO model takes the reset in the RTL's steps with the output register, and `make test-model` shows two variants of the old RTL failing (runs/link_reset.rst).
 - Layout: the repair now buffers every SRAM output whose extracted load exceeds 95% of its 64 fF limit (two outputs of `u_cmp_ram1`), after the first run failed sign-off electrical on one at 64.26 fF. The sign-off configuration reads the repaired database without a [frozen] table.
 - Metal-only ECO scripts and patches that release 1.4 does not need stay in the tree as they ran, outside the build and CI, and run at commit 45f9809: eco/marker, eco/rehearsal, eco/release_1.2, flow/eco_metal.tcl, scripts/eco_masks.py, signoff/beardfish_dec_eco_rehearsal.toml and the make targets `base-rtl`, `check-base`, `eco-rtl`, `eco-synth` and `eco-metal`. The spare clusters stay in the build (33 in release 1.4).
 - Against release 1.3: setup +0.450 ns (+0.616), hold +0.067 ns (+0.068), power 36.89 mW (36.81), clock 6.19 mW (6.21), hold buffers 474 and 0.45% (1,103 and 1.04%), utilization 52.24% (52.32%), spread 0.437 ns (0.429), SRAM lead 1.214 ns at slow (1.293).
@@ -139,7 +139,7 @@ Weaknesses:
 - Spares: the reach is Manhattan and does not see the SRAM rows, and a cone with less than about 1 ns of slack reaches only 76 to 236 um (design review S3, S4, S7).
 - The output-loss flag is judged from the core side's view of the link side, which lags by two or three clk_core cycles, so a burst whose last beat left within that time before a link reset also sets flag 3; a link reset that the core side takes on the first two clk_core edges after `rst_core_n` rises leaves the flag clear even when it costs the burst that the link side was finishing (design review L5).
 - The bench infers a burst's first-write cycle from port timing in the new sweep, runs zero-delay only (the case in which the synchronizer takes the fall one edge late is not exercised), and runs one seed a test. Its twelve runs took 37 to 47 s in all on a loaded machine, over the 40 s at which sign-off notes that gatesim and mutants slow down.
-- @@TIMEDWEAK@@
+- The timed simulation runs Icarus without timing checks, so setup, hold and metastability are not modelled and each flop takes D at its clock edge; it runs one corner (slow, without the 5% derate), one FIFO state at each offset and the minimum pulse, and its 50 ps step is as wide as the window that it found on release 1.3, which it therefore caught at one offset. It is a project script outside `make signoff` (about 57 min with four jobs on a loaded machine).
 - The FIFO model steps atomically, so it cannot show that the finished-word count steps at most once a cycle (the RTL's assertions and the bench do), and it reduces the flag's sampling cycle to a sample at the pin's fall.
 - The signed-off bench runs never reach the header count's wrap at 32,768, which only `make bench-wrap` checks; a core reset during row 15 of frame 0 is covered by the release 1.3 review's harness (H2) and by no named bench case; sign-off's rtl check rests the always-zero register `u_ctrn.g_shot[1].shot[15]` on random runs that never reach frame 1, and equiv proves it.
 - `make signoff`'s guard cannot end a run whose wrapper and watchman both get SIGKILL, and finds only processes that carry its marker or name the checkout; the next start then refuses.
@@ -169,7 +169,7 @@ The flow builds the variants base and eco in build/flow, and the sign-off config
 | `make check-final` | excluded cells, hold-buffer share, outline, clock gating, skew, SRAM clock lead and spare cells on the final database |
 | `make check-spares` | the spare cells alone: mix, ties, open outputs, reach, placement, cell list and the list of used spares (`SPARES_USED`, flow/spares_used.txt), on any database (`FINAL_ODB`, `FINAL_SDC`) |
 | `make reset-paths` | the reset assertion through the clear arcs, at slow and fast, on the final database (`RESET_ODB`) |
-| `make timed-link-reset-sim` | @@TIMEDUSE@@ |
+| `make link-reset-timed` | timed simulation of the routed database (`TIMED_RESULTS`) in Icarus with an SDF at slow, the fall of `rst_link_n` stepped across a clk_core period in 50 ps steps with the output stalled; 30 to 60 minutes, outside `make signoff` |
 | `make bench-wrap` | the testbench's run to the header count's wrap at 32,768 (`WRAP_RTL` reads another copy of the RTL) |
 | `make clock-power` | power at typical by clock tree part, on any stage's database (`POWER_ODB`, `POWER_SPEF`), with the last sign-off run's activity |
 | `make scan-shift-sim`, `make reset-x-sim` | scan flush through every chain, and the four-state reset simulation |
