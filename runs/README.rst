@@ -561,7 +561,46 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - not run
      - 772,434
      - link_reset.rst
-@@FINALROWS@@
+   * - timed-45f9809
+     - 7e43afb (timed harness), database of rebuild-45f9809 (release 1.3)
+     - ``make link-reset-timed``: 195 falls of ``rst_link_n`` in 50 ps steps with the output stalled; FAIL at 7.400 ns (a burst dropped before it began); a 5 ps sweep fails at 7.300 and 7.365 to 7.410 ns
+     - +0.616 (release 1.3)
+     - 0.00
+     - +0.068
+     - 0
+     - as release 1.3
+     - 776,777
+     - link_reset.rst
+   * - timed-3e7ab74
+     - 7e43afb (timed harness), database of main-3e7ab74 (equal to final-3e7ab74's)
+     - ``make link-reset-timed``: PASS at all 195 offsets
+     - +0.450
+     - 0.00
+     - +0.067
+     - 0
+     - 0 markers
+     - 772,434
+     - link_reset.rst
+   * - final-3e7ab74
+     - 3e7ab74 (release 1.4), clean clone beside the project, ``make signoff SIGNOFF_ARGS=--record``
+     - synthesis to GDS, repair, whole sign-off run: SIGNOFF PASS (29 passed, lock compared, goals 12 of 12), runs/signoff.csv written; every own step passed (14 of 14); 2 h 51 min; database equal to main-3e7ab74's
+     - +0.450
+     - 0.00
+     - +0.067
+     - 0
+     - 0 markers in every deck
+     - 772,434
+     - release_1.4.rst
+   * - release-1.4
+     - 3e7ab74, database of final-3e7ab74
+     - ``signoff run --release``: SIGNOFF PASS (30 passed, lock compared, record 17 of 17), 18 min
+     - +0.450
+     - 0.00
+     - +0.067
+     - 0
+     - 0 markers
+     - 772,434
+     - release_1.4.rst
 
 runs/signoff.csv holds the figures of the release 1.4 database, written by the whole run final-3e7ab74 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone).
 Before it, the file held those of release 1.3, written by the whole run final-0758c79 (``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``), and before that those of release 1.2, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record`` with the configuration of that release).

@@ -59,8 +59,8 @@ Release 1.4 is commit 3e7ab74. It mends the link-reset path on the core side of 
 - Layout: the repair now buffers every SRAM output whose extracted load exceeds 95% of its 64 fF limit (two outputs of `u_cmp_ram1`), after the first run failed sign-off electrical on one at 64.26 fF. The sign-off configuration reads the repaired database without a [frozen] table.
 - Metal-only ECO scripts and patches that release 1.4 does not need stay in the tree as they ran, outside the build and CI, and run at commit 45f9809: eco/marker, eco/rehearsal, eco/release_1.2, flow/eco_metal.tcl, scripts/eco_masks.py, signoff/beardfish_dec_eco_rehearsal.toml and the make targets `base-rtl`, `check-base`, `eco-rtl`, `eco-synth` and `eco-metal`. The spare clusters stay in the build (33 in release 1.4).
 - Against release 1.3: setup +0.450 ns (+0.616), hold +0.067 ns (+0.068), power 36.89 mW (36.81), clock 6.19 mW (6.21), hold buffers 474 and 0.45% (1,103 and 1.04%), utilization 52.24% (52.32%), spread 0.437 ns (0.429), SRAM lead 1.214 ns at slow (1.293).
-- Runs: @@RUNS@@
-- Closed: @@CLOSED@@
+- Runs: a clean clone of 3e7ab74 beside the project's folder ran `make signoff SIGNOFF_ARGS=--record` on eight threads (run final-3e7ab74): `SIGNOFF PASS beardfish_dec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, with the lock compared, goals 12 of 12 and runs/signoff.csv written, and the project's own steps 14 of 14 (check-power-sources, the sign-off run, check-final 27 of 27, reset-paths, scan-shift-sim, reset-x-sim, check-floorplan 114 of 114, test-cell-list, test-final-checks 42 of 42, test-netlist-sim 9 of 9, bench-wrap, views, check-views, test-views), in 2 h 51 min beside other runs; its repaired database equals that of the main checkout's run main-3e7ab74 by SHA-256, on which the timed simulation (run timed-3e7ab74) and the view figures were taken. `signoff run signoff/beardfish_dec.toml --release` then judged the same database in the clone in 18 min (run release-1.4): `SIGNOFF PASS beardfish_dec: 30 passed; not applicable: frozen, rebuilt, levels, faults`, with the lock compared and record 17 of 17 (runs/release_1.4.rst, runs/link_reset.rst)
+- Closed: every sign-off check in both modes; the four goals of release 1.1 (power 36.89 mW, clock 6.19 mW, setup +0.450 ns, hold +0.067 ns); the bars of release 1.2 (hold buffers 0.45% and none at SRAM inputs, no excluded cell, eight chains of 747 or 748, the frozen outline, SRAM lead 1.214 ns at slow, spread 0.437 ns); the three link-reset faults, each shown by a test that fails on release 1.3 and passes on release 1.4.
 - Open: as listed under Open below.
 
 ### Release 1.3
@@ -157,7 +157,7 @@ CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to the routed GDS with the spares, then `make eco`, then the whole `signoff run signoff/beardfish_dec.toml` (with `SIGNOFF_ARGS=--record` it also writes runs/signoff.csv), then the project's own checks and tests, and the hand-off views.
 It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start while processes of an earlier run still work in the checkout (start it from outside the checkout's folder, or the shell that starts it counts as one).
-For release 1.4 it took @@DURATION@@ on this machine from a clean clone on eight threads, beside other runs (runs/release_1.4.rst).
+For release 1.4 it took 2 h 51 min (10,243 s: 50 min to the routed GDS, 40 min for the repair, 61 min for the whole sign-off run, 19 min for the project's checks, the wrap run and the views) on this machine from a clean clone on eight threads, beside other runs (runs/release_1.4.rst).
 The flow builds the variants base and eco in build/flow, and the sign-off configuration reads them; `-D flow=NAME -D final=NAME` makes it read others, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
