@@ -155,7 +155,7 @@ A shot of the configured length P ends with position P-1.
    * - shot start after exactly P positions
      - normal
    * - shot start after fewer than P positions
-     - the old shot is completed with zero samples while ``s_axis_tready`` is low, one per cycle unless the comb hold of Backpressure stops one, then the start sample is accepted; flag 0 is set
+     - the start sample is accepted, and the old shot is then completed with zero samples, one per cycle unless the comb hold of Backpressure stops one, while ``s_axis_tready`` is low (the block may take one more word before it falls); flag 0 is set
    * - sample after position P-1 without a shot start
      - dropped; flag 1 is set
 

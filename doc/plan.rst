@@ -262,7 +262,7 @@ Only operand issue and the channel and tap counters wait for an accepted sample.
 Products, accumulations, the hand-off to the CIC and the CIC pipeline carry valid bits and drain on their own, with their clock gates open for them.
 A shot therefore completes whatever follows it on the stream: idle cycles, another shot or nothing.
 
-A shot with fewer than P positions (a start flag arrives early) is completed with zero samples, one per cycle, before the new shot's first sample is accepted, and sets the short-shot flag.
+A shot with fewer than P positions (a start flag arrives early) is completed with zero samples, one per cycle, after the start sample has been accepted and while it waits in the input register, and the start sample sets the short-shot flag.
 Positions beyond P are dropped and set the long-shot flag.
 Samples before the first start flag after a reset are dropped without a flag.
 
