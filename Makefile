@@ -326,7 +326,7 @@ signoff-run:
 # run and the project's own checks on it.
 # The steps run under scripts/run_contained.py. It refuses to start while processes of an earlier run still
 # work in this checkout, and a stop (SIGINT, SIGTERM, SIGHUP) ends every process that the steps started.
-.PHONY: signoff signoff-steps
+.PHONY: signoff signoff-steps test-run-contained
 signoff:
 	/usr/bin/python3 scripts/run_contained.py --checkout $(CURDIR) --label signoff -- $(MAKE) --no-print-directory signoff-steps
 
@@ -350,11 +350,18 @@ signoff-steps:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# The start guard of the wrapper in a scratch checkout under build/: processes tied to the checkout by
+# their working directory alone are left alone, and open files, paths in command lines, a run's marker and
+# the parent shell of such a process make it refuse. RUN_CONTAINED=FILE runs the cases on another copy;
+# the wrapper of commit 4a8779d fails two of them.
+test-run-contained:
+	bash tests/test_run_contained.sh build/test-run-contained
+
 # Everything that CI runs, in order, with a closing count
 .PHONY: ci
 ci:
 	@passed=0; failed=0; \
-	for step in cell-list test-cell-list signoff-function place signoff-early check-floorplan; do \
+	for step in cell-list test-cell-list test-run-contained signoff-function place signoff-early check-floorplan; do \
 		echo "ci: make $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \

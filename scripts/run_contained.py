@@ -154,14 +154,18 @@ class Checkout:
 def find_others(checkout, exclude):
     """Processes of this user that work in the checkout, apart from ours.
 
-    A shell or editor on a terminal whose only tie is its working directory is left alone. Processes
-    of a run always carry its marker or have paths in the checkout open or named.
+    A process counts when it carries a run's marker, names a path of the checkout in its command line
+    or has a file of the checkout open. A process whose only tie is its working directory (a shell, a
+    pager, a log reader) counts only when a counted process descends from it and it is not on a
+    terminal: it is then the make or shell of an earlier run, listed so that it can be stopped with the
+    run's tools. Other such processes are left alone and named in a note.
     """
     others = []
     hidden = []
     idle = []
     uid = os.getuid()
     table = parents()
+    ties = {}
     for pid, (_ppid, state) in sorted(table.items()):
         if pid == 1 or pid in exclude or state == "Z":
             continue
@@ -171,12 +175,27 @@ def find_others(checkout, exclude):
         except OSError:
             continue
         found, complete = checkout.ties(pid)
-        if found == ["working directory"] and interactive(pid):
-            idle.append(pid)
-        elif found:
-            others.append((pid, found))
+        if found:
+            ties[pid] = found
         elif not complete:
             hidden.append(pid)
+    counted = {pid for pid, found in ties.items() if found != ["working directory"]}
+    holders = set()
+    for pid in counted:
+        chain = set()
+        parent = table.get(pid, (0, ""))[0]
+        while parent in table and parent not in chain and parent not in exclude:
+            chain.add(parent)
+            if ties.get(parent) == ["working directory"] and not interactive(parent):
+                holders.add(parent)
+            parent = table[parent][0]
+    for pid, found in sorted(ties.items()):
+        if pid in counted:
+            others.append((pid, found))
+        elif pid in holders:
+            others.append((pid, found + ["parent of a listed process"]))
+        else:
+            idle.append(pid)
     return others, hidden, idle
 
 
@@ -282,7 +301,9 @@ def main():
     if hidden:
         say(f"note: {len(hidden)} processes of this user could not be inspected: {' '.join(map(str, hidden))}")
     if idle:
-        say(f"note: terminal sessions in the checkout are left alone: {' '.join(map(str, idle))}")
+        say(f"note: {len(idle)} processes whose only tie is their working directory are left alone:")
+        for pid in idle:
+            say(f"  {pid:>7} {command(pid)}")
     if others:
         say(f"FAIL {len(others)} processes still work in {checkout.path}; stop them before you start again:")
         for pid, found in others:
