@@ -28,25 +28,35 @@ The make of the steps is started with PR_SET_PDEATHSIG, so it receives SIGTERM a
 A watchman process in a session of its own waits on a pipe from the wrapper, and when the pipe closes without the wrapper having reported that it is done, it stops every process that carries the run's ``BEARDFISH_RUN``.
 
 Before it starts anything, the wrapper looks for processes of the same user that work in the checkout, and refuses with exit status 3 if it finds any.
-A process counts when one of these ties points into the checkout or into the folder that its build link resolves to:
+A tie points into the checkout or into the folder that its build link resolves to:
 
 .. list-table::
    :header-rows: 1
 
    * - tie
      - typical process
+     - counts
    * - command line names a path
      - the flow's ``openroad.bin``, ``tee`` of a stage log
-   * - working directory
-     - ``make signoff-function``, a Verilator bench
+     - yes
    * - open file
-     - the sign-off command writing its logs
+     - the sign-off command writing its logs, a Verilator bench
+     - yes
    * - ``BEARDFISH_RUN`` of this checkout
      - any process of an earlier run under the wrapper
+     - yes
+   * - working directory alone
+     - ``make signoff-function``, the shell of a recipe; also a caller's shell, pager or ``cat``
+     - only as the parent of a counted process, and not on a terminal
 
-The wrapper itself, its ancestors and their pipeline siblings (``make signoff | tee signoff.log``) are not counted, and neither is a process on a terminal whose only tie is its working directory, such as your shell or editor in the clone.
+A process whose only tie is its working directory is listed as ``parent of a listed process`` when a counted process descends from it and its standard input is not a terminal; it is then the make or shell of an earlier run, and stopping it with its tools keeps it from starting the next one.
+Every other such process is named in a note and left alone: it writes nothing into the checkout while it holds no file there open, and a run's tools always hold one or name a path.
+The wrapper itself, its ancestors and their pipeline siblings (``make signoff | tee signoff.log``) are not counted.
 Stop the listed processes and start again.
 Note that ``make -n signoff`` runs the wrapper and its check too, because make runs every line that calls ``$(MAKE)``.
+
+``make test-run-contained`` (part of ``make ci``) runs the guard on a scratch checkout under build/ in eight cases: a clean checkout starts; a shell running ``sleep | cat`` in the checkout with no terminal is left alone and the command runs; a process holding a file of the build folder open, one naming the checkout in its command line, one carrying a ``BEARDFISH_RUN`` of the checkout, and a shell in the checkout whose child holds a build file open each make the wrapper refuse with status 3, naming the process and its tie; and a command's exit status 5 comes back.
+``RUN_CONTAINED=FILE`` runs the cases on another copy of the wrapper: the wrapper of commit 4a8779d fails two of them, because it refuses the shell, ``sleep`` and ``cat`` that are tied by their working directory alone, and lists the parent shell without naming it as the parent.
 
 Synthetic tree
 --------------
@@ -176,6 +186,7 @@ While the processes of the first row were running, ``make signoff`` in the clone
    signoff:     31139 (working directory, open file) /opt/eda/bin/python3 -I -B -c import sys; ... /opt/signoff run sign...
    make: *** [Makefile:233: signoff] Error 3
 
+That listing comes from the guard as it was then; the current guard names 31137 as ``(working directory, parent of a listed process)``, since the sign-off command below it holds files open.
 They were then stopped by pid.
 With the wrapper, the SIGTERM to the top make reached the wrapper through make, which stopped the loop, the step's make, the sign-off command and 15 benches:
 
@@ -200,7 +211,8 @@ Not covered
 The whole sign-off run (OpenROAD timing, KLayout DRC and LVS) and ``make eco`` were not stopped, because they need the routed database, which takes about 45 min of flow to build.
 The sign-off command starts those tools the same way as the benches above.
 Without the wrapper, a SIGKILL to the process group left nothing after 6 s either, because the benches are short and end when the sign-off command is gone, so that case did not tell the two apart.
-The exception for terminal sessions and the note on processes that cannot be inspected were not exercised.
+The exception for terminal sessions and the note on processes that cannot be inspected were not exercised by these runs; ``make test-run-contained`` exercises the processes tied by their working directory alone, without a terminal.
+A process of an earlier run whose only tie is its working directory and below which no counted process is running at that moment (for example a step's make between two tools) is left alone.
 
 If the wrapper and its watchman are both killed with SIGKILL (for example a kill of every process in the checkout), the run's processes below the step's make keep running, and only the check at the next start finds them.
 A process that has dropped its environment and has no path of the checkout as its working directory, open file or argument is not found at all.

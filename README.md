@@ -152,11 +152,12 @@ The tools that the project needs are on the machine: the `signoff` command (the 
 `make model` also needs Rumur (Debian package `rumur`).
 
 The test command is `make ci`.
-It runs the cell-list test, `signoff run signoff/beardfish_dec.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check, and ends with a pass and fail count.
+It runs the cell-list test, the test of the start guard of `make signoff` (`make test-run-contained`), `signoff run signoff/beardfish_dec.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan check, and ends with a pass and fail count.
 CI runs it through `.ci/run`.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to the routed GDS with the spares, then `make eco`, then the whole `signoff run signoff/beardfish_dec.toml` (with `SIGNOFF_ARGS=--record` it also writes runs/signoff.csv), then the project's own checks and tests, and the hand-off views.
-It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start while processes of an earlier run still work in the checkout (start it from outside the checkout's folder, or the shell that starts it counts as one).
+It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start (status 3) while processes of an earlier run still work in the checkout: a process that holds a file of the checkout or its build folder open, names one in its command line, or carries an earlier run's marker, and the shell or make above such a process.
+A process whose only tie is its working directory, such as a shell, a pager or a log reader of the caller, is named in a note and left alone (runs/stop_signoff.rst).
 For release 1.4 it took 2 h 51 min (10,243 s: 50 min to the routed GDS, 40 min for the repair, 61 min for the whole sign-off run, 19 min for the project's checks, the wrap run and the views) on this machine from a clean clone on eight threads, beside other runs (runs/release_1.4.rst).
 The flow builds the variants base and eco in build/flow, and the sign-off configuration reads them; `-D flow=NAME -D final=NAME` makes it read others, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
