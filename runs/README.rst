@@ -601,8 +601,18 @@ Cell area counts standard cells only (the nine SRAMs add 2,375,515 um2).
      - 0 markers
      - 772,434
      - release_1.4.rst
+   * - final-0b552d6
+     - 0b552d6 (start guard), clean clone on another machine with a caller's ``sleep | cat`` in its folder, ``make signoff SIGNOFF_ARGS=--record``
+     - guard noted the two processes and started; synthesis to GDS, repair, whole sign-off run: SIGNOFF PASS (29 passed, lock compared, goals 12 of 12), runs/signoff.csv rewritten unchanged; every own step passed (14 of 14); 2 h 14 min; repaired database equal to final-3e7ab74's by SHA-256
+     - +0.450
+     - 0.00
+     - +0.067
+     - 0
+     - 0 markers in every deck
+     - 772,434
+     - stop_signoff.rst
 
-runs/signoff.csv holds the figures of the release 1.4 database, written by the whole run final-3e7ab74 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone).
+runs/signoff.csv holds the figures of the release 1.4 database, written by the whole run final-3e7ab74 (``make signoff SIGNOFF_ARGS=--record`` in a clean clone); run final-0b552d6 wrote it again with the same bytes.
 Before it, the file held those of release 1.3, written by the whole run final-0758c79 (``signoff run signoff/beardfish_dec.toml -D base=v12eco --record``), and before that those of release 1.2, written by the whole run final-69f1012 (``signoff run signoff/beardfish_dec.toml -D flow=v12 -D final=v12eco --record`` with the configuration of that release).
 Release 1.1's record is that of commit aec9214, and release 1.0's that of commit e5f1b7a.
 runs/final.png shows the routed layout of the release 1.4 database (drawn from the GDS of run final-3e7ab74 with scripts/layout_image.py), and runs/congestion.png the global-route congestion of the stock tree's clock-tree database (run final-54344b0).

@@ -58,6 +58,34 @@ Note that ``make -n signoff`` runs the wrapper and its check too, because make r
 ``make test-run-contained`` (part of ``make ci``) runs the guard on a scratch checkout under build/ in eight cases: a clean checkout starts; a shell running ``sleep | cat`` in the checkout with no terminal is left alone and the command runs; a process holding a file of the build folder open, one naming the checkout in its command line, one carrying a ``BEARDFISH_RUN`` of the checkout, and a shell in the checkout whose child holds a build file open each make the wrapper refuse with status 3, naming the process and its tie; and a command's exit status 5 comes back.
 ``RUN_CONTAINED=FILE`` runs the cases on another copy of the wrapper: the wrapper of commit 4a8779d fails two of them, because it refuses the shell, ``sleep`` and ``cat`` that are tied by their working directory alone, and lists the parent shell without naming it as the parent.
 
+Clean-clone run
+---------------
+
+Run final-0b552d6 was ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 0b552d6 beside the project's folder, on eight threads, with an empty home and only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` set.
+Before it, a background pipeline ``sleep 100000 | cat > /dev/null`` with its standard input on /dev/null was started in the clone's folder, as a caller's harness might leave one.
+The guard named both processes and started the steps (pid 94 is a kernel thread, whose /proc entries cannot be read):
+
+.. code-block:: text
+
+   signoff: note: 1 processes of this user could not be inspected: 94
+   signoff: note: 2 processes whose only tie is their working directory are left alone:
+   signoff:      7029 sleep 100000
+   signoff:      7030 cat
+   signoff: no other process works in CLONE
+   signoff: started make --no-print-directory signoff-steps (pid 7047, watchman 7046)
+
+The run ended after 8,053 s with ``SIGNOFF PASS beardfish_dec: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`` (lock compared, goals 12 of 12), the project's own steps 14 of 14 and exit status 0.
+Its repaired database has SHA-256 3b83e094...6e5786, that of run final-3e7ab74, and runs/signoff.csv was written again with the same bytes.
+In a clean clone of commit 4a8779d with the same pipeline in its folder, ``make signoff`` exited with status 2 at once:
+
+.. code-block:: text
+
+   signoff: FAIL 3 processes still work in CLONE; stop them before you start again:
+   signoff:     14200 (working directory) bash /dev/fd/3
+   signoff:     14201 (working directory) sleep 100001
+   signoff:     14202 (working directory) cat
+   make: *** [Makefile:331: signoff] Error 3
+
 Synthetic tree
 --------------
 

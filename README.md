@@ -13,6 +13,7 @@ The outline is frozen (core 3,007.68 x 2,003.40 um), and rtl/ holds revision 1.4
 ## Targets and results
 
 Figures come from run final-3e7ab74 unless the row says otherwise: `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 3e7ab74, which built release 1.4's database from rtl/ and ran `signoff run signoff/beardfish_dec.toml --record` and the project's own checks on it (runs/signoff.csv, runs/release_1.4.rst, runs/link_reset.rst).
+Run final-0b552d6, the same command in a clean clone of commit 0b552d6 (the start guard of `make signoff` as it is now) on another machine, with a `sleep | cat` pipeline of the caller working in the clone's folder, built a repaired database equal to final-3e7ab74's by SHA-256, ended with `SIGNOFF PASS beardfish_dec: 29 passed` (lock compared, goals 12 of 12) and the project's own steps 14 of 14, and rewrote runs/signoff.csv byte for byte the same (runs/stop_signoff.rst, Clean-clone run).
 Timing is sign-off's, with parasitics extracted from the routed database (capacitance x1.12 at slow and x0.88 at fast), 5% derates, and both modes at the slow, typical and fast corners.
 
 | target | requirement | measured | run |
@@ -119,7 +120,7 @@ Closed:
 - Spare cells: 33 clusters in the release 1.4 database and their own check (`make check-spares`). The metal-only ECO stage, the [frozen] sign-off of release 1.3 and the rehearsal run at commit 45f9809 (runs/eco_marker.rst, runs/eco_rehearsal.rst).
 - Clock power by tree part, at any stage (`make clock-power`, runs/power_ca6cca3.rst).
 - The hand-off views (`make views`: database, GDS, netlist, abstract, SPEF, SDC by mode and corner, Liberty at slow, typical and fast, hand-off report) and their checks (`make check-views`, `make test-views`, runs/views_3705652.rst).
-- A stopped `make signoff` ends every process that it started, and a new one refuses to start while an earlier run still works in the checkout (runs/stop_signoff.rst).
+- A stopped `make signoff` ends every process that it started, and a new one refuses to start while an earlier run still works in the checkout, but not for a caller's process that only has its working directory there (`make test-run-contained`, 8 cases, in `make ci`; runs/stop_signoff.rst).
 - Releases 1.0 to 1.4 (above).
 - Crossing bound: paths into every synchronizer are bounded at half a core period, so the bits of a Gray count arrive within half a period of each other (design review K5).
 
@@ -142,7 +143,7 @@ Weaknesses:
 - The timed simulation runs Icarus without timing checks, so setup, hold and metastability are not modelled and each flop takes D at its clock edge; it runs one corner (slow, without the 5% derate), one FIFO state at each offset and the minimum pulse, and its 50 ps step is as wide as the window that it found on release 1.3, which it therefore caught at one offset. It is a project script outside `make signoff` (about 57 min with four jobs on a loaded machine).
 - The FIFO model steps atomically, so it cannot show that the finished-word count steps at most once a cycle (the RTL's assertions and the bench do), and it reduces the flag's sampling cycle to a sample at the pin's fall.
 - The signed-off bench runs never reach the header count's wrap at 32,768, which only `make bench-wrap` checks; a core reset during row 15 of frame 0 is covered by the release 1.3 review's harness (H2) and by no named bench case; sign-off's rtl check rests the always-zero register `u_ctrn.g_shot[1].shot[15]` on random runs that never reach frame 1, and equiv proves it.
-- `make signoff`'s guard cannot end a run whose wrapper and watchman both get SIGKILL, and finds only processes that carry its marker or name the checkout; the next start then refuses.
+- `make signoff`'s guard cannot end a run whose wrapper and watchman both get SIGKILL; the next start then refuses. It finds only processes that carry a run's marker, name the checkout or hold a file there open, and the shell or make above them: a process of an earlier run tied by its working directory alone, with nothing tied running below it at that moment (a step's make between two tools), is left alone, and a process that drops its environment and holds no path of the checkout is not found.
 - Utilization is 52.24% in the frozen outline, inside the project's 53 +/- 1% but below the plan.
 - The fast-corner SRAM lead on the flops' mean is 0.445 ns, against a need of 0.34 to 0.43 ns per pin; hold at every SRAM pin is judged by sign-off, and no hold buffer sits at an SRAM input.
 
@@ -158,7 +159,7 @@ CI runs it through `.ci/run`.
 `make signoff` rebuilds everything from a clean checkout: synthesis to the routed GDS with the spares, then `make eco`, then the whole `signoff run signoff/beardfish_dec.toml` (with `SIGNOFF_ARGS=--record` it also writes runs/signoff.csv), then the project's own checks and tests, and the hand-off views.
 It runs under scripts/run_contained.py, so stopping it stops every process it started, and it refuses to start (status 3) while processes of an earlier run still work in the checkout: a process that holds a file of the checkout or its build folder open, names one in its command line, or carries an earlier run's marker, and the shell or make above such a process.
 A process whose only tie is its working directory, such as a shell, a pager or a log reader of the caller, is named in a note and left alone (runs/stop_signoff.rst).
-For release 1.4 it took 2 h 51 min (10,243 s: 50 min to the routed GDS, 40 min for the repair, 61 min for the whole sign-off run, 19 min for the project's checks, the wrap run and the views) on this machine from a clean clone on eight threads, beside other runs (runs/release_1.4.rst).
+For release 1.4 it took 2 h 51 min (10,243 s: 50 min to the routed GDS, 40 min for the repair, 61 min for the whole sign-off run, 19 min for the project's checks, the wrap run and the views) from a clean clone on eight threads, beside other runs (runs/release_1.4.rst); run final-0b552d6 took 2 h 14 min (8,053 s: 40 min to the routed GDS, 26 min for the repair, 50 min for the sign-off run, 18 min for the rest) on a machine that ran only an 11 min CI run beside it.
 The flow builds the variants base and eco in build/flow, and the sign-off configuration reads them; `-D flow=NAME -D final=NAME` makes it read others, as `make FLOW_VARIANT=NAME` and `make eco FINAL_VARIANT=NAME` build them.
 
 | target | what it does |
